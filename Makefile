@@ -25,7 +25,7 @@ MACRO_LIBS_ddm_lane :=
 SYNTH_LIBS_ddm_lane :=
 
 PERIOD_ddm_top := 1176
-KEEP_ddm_top :=
+KEEP_ddm_top := ddm_pipe_reg*
 BLACKBOXES_ddm_top := ddm_lane
 MACRO_LEFS_ddm_top := $(SRAM_LEF) $(BUILD)/ddm_lane/ddm_lane.lef
 MACRO_LIBS_ddm_top := $(SRAM_LIB) $(BUILD)/ddm_lane/ddm_lane_ss.lib

@@ -2,6 +2,7 @@
   "top": "ddm_top",
   "files": [
     "rtl/ddm_sync.sv",
+    "rtl/ddm_pipe_reg.sv",
     "rtl/ddm_reset_sync.sv",
     "rtl/ddm_clock_gate.sv",
     "rtl/ddm_clock_mux.sv",

@@ -78,3 +78,8 @@ dict for {source period} $periods {
     set_false_path -hold -from [get_clocks $source] -to [get_clocks $target]
   }
 }
+
+# Chain tails.
+# The tester reads scan_out only in shift, where every chain runs on clk_test, so the paths into it from the
+# functional clocks are cut here. Shift mode times the chains against clk_test.
+set_false_path -from [get_clocks {clk_dsp clk_otn clk_apb}] -to [get_ports scan_out[*]]

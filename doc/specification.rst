@@ -506,10 +506,11 @@ still lag behind a start address that has just arrived, and the difference then 
 instead of going negative.
 
 A block's three reads take two cycles: words 0 and 1 come from the two SRAMs in the first
-cycle and word 2 in the second. The words are staged beside the lane's SRAMs, selected by
-the 8:1 block select and registered at the output. ``otuc_data`` carries data[95:0] in bits
+cycle and word 2 in the second. The words are staged beside the lane's SRAMs, selected in two registered
+steps (four lanes of each half of the strip, then the two halves) and registered at the
+output. ``otuc_data`` carries data[95:0] in bits
 95:0 and the signs in bits 159:96. ``otuc_fs`` is high with lane 0's start-tagged block.
-A block leaves three cycles after its first SRAM read, within the limit of six, and
+A block leaves four cycles after its first SRAM read, within the limit of six, and
 ``otuc_data`` is zero whenever ``otuc_valid`` is low.
 
 Configuration
@@ -529,7 +530,8 @@ that a reset interrupts is therefore abandoned on both ends at once, and the rec
 synchronizer of the request resets low.
 
 An idle receiver takes any request that it sees high. It captures the configuration, the
-clk_dsp sequencer writes the four lane registers to all lanes over the cfg bus, and then
+clk_dsp sequencer writes the four lane registers to all lanes over the cfg bus, which reaches each
+lane through a register of its own beside the lane's pins, and then
 the receiver raises its acknowledge. The clk_otn receiver captures ``FILL_TARGET`` and
 acknowledges. When its reset ends, each receiver raises a reload request until it has
 taken a configuration, and the sender answers a reload only from idle, from the applied
@@ -549,8 +551,9 @@ Status
 Counters live in the domain of their events. The clk_dsp counters are the lock losses and
 wrong-composition blocks of each lane, the overflows and the restarts. The clk_otn counters
 are the slip cycles and the blocks delivered. A snapshot request from clk_apb reaches both
-domains by four-phase handshakes. Each copies its counters into held registers, optionally
-clearing them in the same cycle, and acknowledges, and clk_apb then captures the held
+domains by four-phase handshakes. Each registers a one-cycle take strobe from the rising
+request, copies its counters into held registers on it, optionally clearing them in the same
+cycle, and acknowledges, and clk_apb then captures the held
 values. An event in the clearing cycle is kept, so the counter restarts at one. The
 alarm flags (overflow, lock loss, wrong composition) are sticky levels in clk_dsp that the
 same clear resets, and reach clk_apb through two-flop synchronizers, as do the eight lock
@@ -696,7 +699,7 @@ east edge with their pins facing west, and each lane's two SRAMs sit in that lan
 y-range. The SRAM is 33.6 um tall, so the lane pitch is at least 67.2 um, and channels are
 at most 12 um. Between the lane column and the SRAM
 column runs the top's strip, which holds all top logic: each lane's write tracking, read
-address and read staging next to its SRAM pins, the 8:1 select spine, the output register
+address and read staging next to its SRAM pins, the two-step 8:1 select, the output register
 at mid-height, and the APB, configuration and status logic at the north end. otuc outputs
 and the clk_otn pin cross the SRAM column on M6 to the east edge.
 
@@ -723,15 +726,21 @@ records (lane placement 2).
      - 78.0 um, 10.5 um
      - about 3.5:1 needs a lane about 67 um tall; a channel of at most 12 um
    * - Top strip
-     - 6.9 um wide
-     - top cell area (3,369 um2 with scan) at 52% of the free area
+     - 11.6 um wide
+     - top cell area (3,671 um2 with scan) at 52% of the strip, plus its taps
    * - Top die
-     - 285.3 x 630.7 um
+     - 290.1 x 630.7 um
      - eight lane pitches, the scan bands at south and north, strip and SRAM column
 
 The plan's lane pitch of 67.2 um (two SRAM heights) assumed a lane of about 26,000 cells.
 The lane is 2.5 times that, and at 67.2 um it would be 5.6:1. The pitch is therefore 78 um,
 and each lane's two SRAMs keep to the lower 67.2 um of its pitch.
+
+The top's free area is its strip. The bands along the south and north edges and the feed
+column on the west hold only the cells under their pins (scan entry flops, scan output
+buffers and rx input buffers), so they are not counted. The first top placement counted
+them, and its 6.9 um strip then had to hold nearly all the logic at close to 100%
+(run record Top placement 1).
 
 Lanes route M1 to M6 with their power pins on M6. The top routes M1 to M7, and M8 and M9
 carry power only.

@@ -18,14 +18,15 @@ proc on_sites {value} {
 set band_height [expr {$band_rows * $row_height}]
 set core_height [expr {ceil(($lane_count * $lane_pitch + $band_height) / $row_height) * $row_height}]
 set lane_x [expr {$core_margin + $feed_column}]
-set bands_area [expr {2 * $band_height * ($lane_width + $lane_keepout)}]
 
-# Every row segment ends in two tap cells, which take their share of the free area first
+# The strip alone is the free area. The bands and the feed column hold only the cells under their pins.
+# Every strip row ends in two tap cells, which take their share first.
 set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
-set rows [expr {round($core_height / $row_height)}]
-set taps_area [expr {2 * $tap_area * (2 * ($rows - 2 * $band_rows) + 2 * $band_rows)}]
-set strip_width [on_sites [expr {($cell_area / $core_utilization + $taps_area - $bands_area) / $core_height - $feed_column}]]
+set strip_rows [expr {round($core_height / $row_height) - 2 * $band_rows}]
+set strip_height [expr {$strip_rows * $row_height}]
+set taps_area [expr {2 * $tap_area * $strip_rows}]
+set strip_width [on_sites [expr {($cell_area / $core_utilization + $taps_area) / $strip_height}]]
 set strip_x [on_sites [expr {$lane_x + $lane_width + $lane_keepout}]]
 set sram_x [expr {$strip_x + $strip_width + $sram_keepout}]
 set core_right [expr {$sram_x + $sram_width}]

@@ -97,7 +97,7 @@ module ddm_reasm (
 
   // Read pipeline
   // One lane bit per stage after the read command: addresses out, first read, second read,
-  // block staged.
+  // block staged, half selected.
   logic [7:0] address_stage;
   logic [7:0] first_stage;
   logic [7:0] second_stage;
@@ -151,14 +151,36 @@ module ddm_reasm (
     end
   end
 
-  // Block select and output register
-  logic [159:0] block;
+  // Block select and output register.
+  // The select runs in two registered steps, each half of the strip first, so that no path spans the
+  // strip's length in one cycle. The output register sits at mid-height, beside the otuc pins.
+  logic [1:0][159:0] half_block;
+  logic [1:0]        half_valid;
+  logic              half_start;
 
-  always_comb begin
-    block = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (staged[lane])
-        block = block | {stage_signs[lane], stage_high[lane], stage_low[lane]};
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [159:0] block;
+
+    always_comb begin
+      block = '0;
+      for (int lane = 4 * half; lane < 4 * half + 4; lane++) begin
+        if (staged[lane])
+          block = block | {stage_signs[lane], stage_high[lane], stage_low[lane]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      half_block[half] <= block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_req) begin
+      half_valid <= '0;
+      half_start <= 1'b0;
+    end else begin
+      half_valid <= {|staged[7:4], |staged[3:0]};
+      half_start <= staged[0] && stage_start;
     end
   end
 
@@ -166,7 +188,7 @@ module ddm_reasm (
     if (!rst_n)
       otuc_data <= '0;
     else
-      otuc_data <= block;
+      otuc_data <= (half_valid[0] ? half_block[0] : '0) | (half_valid[1] ? half_block[1] : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -174,8 +196,8 @@ module ddm_reasm (
       otuc_valid <= 1'b0;
       otuc_fs    <= 1'b0;
     end else begin
-      otuc_valid <= |staged;
-      otuc_fs    <= staged[0] && stage_start;
+      otuc_valid <= |half_valid;
+      otuc_fs    <= half_start;
     end
   end
 

@@ -63,8 +63,21 @@ module ddm_status_cdc (
     .q     (dsp_req)
   );
 
-  assign dsp_take = dsp_req && !dsp_ack;
-  assign dsp_clear = dsp_take && clear_hold;
+  // The take and clear strobes are registered, because they select all 576 counter and held bits
+  // across the strip. A strobe follows the rising request by one cycle.
+  logic dsp_req_seen;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      dsp_req_seen <= 1'b0;
+      dsp_take     <= 1'b0;
+      dsp_clear    <= 1'b0;
+    end else begin
+      dsp_req_seen <= dsp_req;
+      dsp_take     <= dsp_req && !dsp_req_seen;
+      dsp_clear    <= dsp_req && !dsp_req_seen && clear_hold;
+    end
+  end
 
   // An event in the clearing cycle is kept, so the counter restarts at one.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane_count

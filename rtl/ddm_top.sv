@@ -168,6 +168,23 @@ module ddm_top #(
   logic [8:0]  deskew_window;
   logic [8:0]  fill_target;
 
+  // Each lane gets its own copy of the cfg bus, one cycle later, placed beside its pins. One register
+  // driving all eight lanes spends the whole period on 600 um of wire.
+  logic [7:0]       lane_cfg_en;
+  logic [7:0][1:0]  lane_cfg_addr;
+  logic [7:0][31:0] lane_cfg_data;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_cfg_copy
+    ddm_pipe_reg #(
+      .WIDTH (35)
+    ) u_cfg_copy (
+      .clk   (dsp_clock),
+      .rst_n (dsp_rst_n),
+      .d     ({cfg_en, cfg_addr, cfg_data}),
+      .q     ({lane_cfg_en[lane], lane_cfg_addr[lane], lane_cfg_data[lane]})
+    );
+  end
+
   // Lanes
   // sts_marker_miss is left open, as no register counts missed markers.
   logic [7:0][63:0] wr_data;
@@ -188,9 +205,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[15:0]),
     .rx_sign         (rx_sign[7:0]),
     .rx_valid        (rx_valid[0]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[0]),
+    .cfg_addr        (lane_cfg_addr[0]),
+    .cfg_data        (lane_cfg_data[0]),
     .wr_data         (wr_data[0]),
     .wr_addr         (wr_addr[0]),
     .wr_en           (wr_en[0]),
@@ -214,9 +231,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[31:16]),
     .rx_sign         (rx_sign[15:8]),
     .rx_valid        (rx_valid[1]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[1]),
+    .cfg_addr        (lane_cfg_addr[1]),
+    .cfg_data        (lane_cfg_data[1]),
     .wr_data         (wr_data[1]),
     .wr_addr         (wr_addr[1]),
     .wr_en           (wr_en[1]),
@@ -240,9 +257,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[47:32]),
     .rx_sign         (rx_sign[23:16]),
     .rx_valid        (rx_valid[2]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[2]),
+    .cfg_addr        (lane_cfg_addr[2]),
+    .cfg_data        (lane_cfg_data[2]),
     .wr_data         (wr_data[2]),
     .wr_addr         (wr_addr[2]),
     .wr_en           (wr_en[2]),
@@ -266,9 +283,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[63:48]),
     .rx_sign         (rx_sign[31:24]),
     .rx_valid        (rx_valid[3]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[3]),
+    .cfg_addr        (lane_cfg_addr[3]),
+    .cfg_data        (lane_cfg_data[3]),
     .wr_data         (wr_data[3]),
     .wr_addr         (wr_addr[3]),
     .wr_en           (wr_en[3]),
@@ -292,9 +309,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[79:64]),
     .rx_sign         (rx_sign[39:32]),
     .rx_valid        (rx_valid[4]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[4]),
+    .cfg_addr        (lane_cfg_addr[4]),
+    .cfg_data        (lane_cfg_data[4]),
     .wr_data         (wr_data[4]),
     .wr_addr         (wr_addr[4]),
     .wr_en           (wr_en[4]),
@@ -318,9 +335,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[95:80]),
     .rx_sign         (rx_sign[47:40]),
     .rx_valid        (rx_valid[5]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[5]),
+    .cfg_addr        (lane_cfg_addr[5]),
+    .cfg_data        (lane_cfg_data[5]),
     .wr_data         (wr_data[5]),
     .wr_addr         (wr_addr[5]),
     .wr_en           (wr_en[5]),
@@ -344,9 +361,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[111:96]),
     .rx_sign         (rx_sign[55:48]),
     .rx_valid        (rx_valid[6]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[6]),
+    .cfg_addr        (lane_cfg_addr[6]),
+    .cfg_data        (lane_cfg_data[6]),
     .wr_data         (wr_data[6]),
     .wr_addr         (wr_addr[6]),
     .wr_en           (wr_en[6]),
@@ -370,9 +387,9 @@ module ddm_top #(
     .rx_amp          (rx_amp[127:112]),
     .rx_sign         (rx_sign[63:56]),
     .rx_valid        (rx_valid[7]),
-    .cfg_en          (cfg_en),
-    .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .cfg_en          (lane_cfg_en[7]),
+    .cfg_addr        (lane_cfg_addr[7]),
+    .cfg_data        (lane_cfg_data[7]),
     .wr_data         (wr_data[7]),
     .wr_addr         (wr_addr[7]),
     .wr_en           (wr_en[7]),

@@ -52,13 +52,26 @@ foreach inst [$block getInsts] {
   set start_area [expr {$start_area + $area}]
 }
 
-# The flow builds rows only where cells may go, so their area less the taps is the free area
-set free_area 0.0
+# The flow builds rows only where cells may go, so their area less the taps is the free area.
+# At the top only the strip's rows count, since the bands and the feed column hold just the cells under pins.
+set free_rows {}
 foreach row [$block getRows] {
-  set free_area [expr {$free_area + [box_area [$row getBBox]]}]
+  if {$design eq "ddm_top" && ![string match *_strip [$row getName]]} continue
+  lappend free_rows [$row getBBox]
+}
+set free_area 0.0
+set free_x0 inf; set free_y0 inf; set free_x1 -inf; set free_y1 -inf
+foreach box $free_rows {
+  set free_area [expr {$free_area + [box_area $box]}]
+  set free_x0 [expr {min($free_x0, [$box xMin])}]
+  set free_y0 [expr {min($free_y0, [$box yMin])}]
+  set free_x1 [expr {max($free_x1, [$box xMax])}]
+  set free_y1 [expr {max($free_y1, [$box yMax])}]
 }
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $free_x0 && $x < $free_x1 && $y >= $free_y0 && $y < $free_y1} {
     set free_area [expr {$free_area - [box_area [$inst getBBox]]}]
   }
 }
