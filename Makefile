@@ -84,7 +84,7 @@ $(BUILD)/%/2_scan.key: FORCE $(BUILD)/%/2_pdn.odb
 $(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.key
 	@$(call openroad_run,flow/scan.tcl,2_scan)
 
-PLACE_INPUTS = flow/place.tcl flow/stitch.tcl flow/report.tcl flow/setup.tcl flow/$*.cfg.tcl constraints/$*_func.sdc $(BUILD)/$*/2_scan.odb
+PLACE_INPUTS = flow/place.tcl flow/stitch.tcl flow/report.tcl flow/setup.tcl flow/$*.cfg.tcl constraints/$*_func.sdc $(MACRO_LIBS_$*) $(BUILD)/$*/2_scan.odb
 $(BUILD)/%/3_place.key: FORCE $(BUILD)/%/2_scan.odb
 	$(call write_key,$(PLACE_INPUTS),$(call level_env,$*))
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.key

@@ -5,11 +5,11 @@ SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-lane-function ci-flow ci-early model-test fourstate fourstate-bad
 
-# Bench, design and lock at both levels, mutants over the whole RTL at the top
+# Bench, coverage, design and lock at both levels, mutants over the whole RTL at the top
 ci-function:
-	$(SIGNOFF) run signoff/ddm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ddm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(SIGNOFF_CORES)
 ci-lane-function:
-	$(SIGNOFF) run signoff/ddm_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane -j 2
+	$(SIGNOFF) run signoff/ddm_lane.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_lane -j 2
 
 # Reference model round trips
 model-test:

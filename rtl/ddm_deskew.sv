@@ -166,17 +166,19 @@ module ddm_deskew (
   end
 
   // Counter events
-  // Every restart counts, including the one that follows a reset of the buffer logic.
-  logic started;
+  // Every entry into RESTART_REQUEST counts, including the one that follows a reset of the buffer
+  // logic. The event is taken from the state register, one cycle after the restart, because the
+  // lanes' lock levels reach the status counters only through the whole restart decision.
+  logic requesting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started        <= 1'b0;
+      requesting     <= 1'b0;
       restart_event  <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      started        <= 1'b1;
-      restart_event  <= restart_now || !started;
+      requesting     <= state == RESTART_REQUEST;
+      restart_event  <= state == RESTART_REQUEST && !requesting;
       overflow_event <= overflow;
     end
   end
