@@ -69,3 +69,13 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 
      - 4,263
      - top_place_1.rst
+   * - Top placement 2
+     - 7812c24
+     - placement
+     - +32.0 (clk_dsp worst)
+     - 0
+     - 
+     - 
+     - 
+     - 4,212
+     - top_place_2.rst
