@@ -29,6 +29,7 @@
     "top": "ddm_tb",
     "files": [
       "rtl/ddm_sync.sv",
+      "rtl/ddm_pipe_reg.sv",
       "rtl/ddm_reset_sync.sv",
       "rtl/ddm_clock_mux.sv",
       "rtl/ddm_lockup.sv",
@@ -51,7 +52,8 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lock_loss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,3 +59,146 @@ the configuration model 79,964 states in 1 s, with no error, for the fixed proto
 Top synthesis (flow/synth.tcl with the lane as a black box, commit 12ef1b0): 22,856 cells,
 of which about 2,100 are buffers that synthesis inserted. The standard cells take about
 3,040 um2 and the 16 SRAMs 4,403 um2. The plan had 15,000 cells and 1,500 to 2,000 um2.
+
+Coverage and bench time
+-----------------------
+
+Coverage (``signoff run signoff/ddm_top.toml --only coverage -j 4`` and the same on
+signoff/ddm_lane.toml with ``-j 2``) on the RTL of commit 10700ff, first with the bench of
+that commit and then with the changes below. Both levels were above the bar of 90% already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Lines after
+     - Branches before
+     - Branches after
+   * - ddm_top
+     - 99.53% (847 of 851)
+     - 99.77% (849 of 851)
+     - 99.75% (400 of 401)
+     - 100% (401 of 401)
+   * - ddm_lane
+     - 96.52% (305 of 316)
+     - 100% (316 of 316)
+     - 95.56% (129 of 135)
+     - 100% (135 of 135)
+
+No run missed a marker in the CHECK state, which the specification sends back to HUNT
+(Bravoite-DDM specification, Alignment and lock). The lane's only run was the workload, so
+at the lane level no marker was ever missed and LOCK_GOOD was never 0 either.
+
+.. code-block:: text
+
+   rtl/ddm_align.sv:196    ddm_align    elsif    if (!window_match) begin
+
+The ``lock_loss`` run now ends with that case. It applies LOCK_GOOD 1 with a new marker and
+corrupts the second new marker in lane 0, so lane 0 hunts again and locks two superframes
+after the others. The output must resume exactly at the third superframe with the new
+marker, and no lock loss is counted. With the marker left intact the same check fails
+(``output resumes at superframe 31, expected 33``). The lane's bench also runs
+``lock_loss`` now, which brings the lane to 100%. The two top lines still open are the
+clk_test retiming flop in ddm_scan_io, which no bench run clocks.
+
+The runs were also shortened. Where the next step interrupts the output anyway, the bench now
+waits for the output to resume instead of one or two whole superframes more. The deskew run
+waits for its lanes to line up instead of two superframes. The restart sweep starts at a lead
+of 28 words, so it has 26 steps instead of 30, and the four steps left out all fell well after
+the output had started. The stops wait 300 clk_dsp cycles for the last blocks instead of 600,
+and every run starts its lanes two data blocks ahead of their first marker instead of four
+blocks into the superframe. The overflow run locks with LOCK_GOOD 0. No checked case was
+dropped.
+
+The table gives the simulated time of each run and its CPU time with the eleven runs four at
+a time, both benches built by the sign-off command and run back to back on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before (us)
+     - Simulated after (us)
+     - CPU before (s)
+     - CPU after (s)
+   * - workload
+     - 6.1
+     - 6.0
+     - 1.4
+     - 1.5
+   * - capacity
+     - 5.5
+     - 5.3
+     - 1.4
+     - 1.4
+   * - overflow
+     - 21.0
+     - 19.2
+     - 5.9
+     - 4.4
+   * - reset_dsp
+     - 21.7
+     - 17.2
+     - 4.7
+     - 3.6
+   * - reset_otn
+     - 27.4
+     - 20.6
+     - 5.9
+     - 5.3
+   * - reset_apb
+     - 10.3
+     - 8.3
+     - 2.7
+     - 1.8
+   * - marker
+     - 15.3
+     - 13.6
+     - 3.9
+     - 2.8
+   * - lock_loss
+     - 13.3
+     - 14.3
+     - 2.9
+     - 3.7
+   * - comp_err
+     - 10.8
+     - 9.6
+     - 1.9
+     - 2.1
+   * - apb
+     - 8.9
+     - 8.6
+     - 1.3
+     - 1.5
+   * - deskew
+     - 48.1
+     - 36.6
+     - 11.2
+     - 9.2
+   * - total
+     - 188.4
+     - 159.3
+     - 43.2
+     - 37.3
+
+The CPU times move by 10 to 20% with the load on the machine. Three such pairs gave 46.7,
+38.6 and 43.2 s before and 35.1, 34.7 and 37.3 s after. The sign-off command itself reported
+39.0 s with ``-j 4`` and 34.0 s with ``-j 6`` in the CI sequence below, without its note on
+runs over 40 s. The workload figures moved with the shorter start-up: bench_otuc_gbps is now
+106.18 and bench_cycles 5065.
+
+With the new bench, ``signoff run signoff/ddm_top.toml --only lock,design,bench,mutants -j 6``
+passes (mutants 766 s) and ``signoff run signoff/ddm_lane.toml --only lock,design,bench -j 2``
+passes with both lane runs. The mutant draw is the one of commit 10700ff, which caught 29 of
+30 and 19 of 20 with the old bench as well, with the same two survivors.
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 766 s
+     survivor 19 (all): rtl/ddm_sram.sv:13: g_buffer[1].u_rd_ctrl.ren_odd stuck at 1 at pin ren_in of g_buffer[1].u_sram_odd.u_ram
+     survivor 93 (control): rtl/ddm_rd_ctrl.sv:123: g_buffer[0].u_rd_ctrl.u_wr_sync.rst_n stuck at 1
+
+Survivor 19 is the extra-read case of survivor 18 above, on another lane's SRAM, and 93 is
+unchanged. The earlier survivor 109 (normalize_continue) is not in this draw.

@@ -1066,13 +1066,21 @@ module ddm_tb;
       lane_phase[lane] = test_random(8);
   endtask
 
+  // The earliest lane starts two data blocks ahead of its first marker
   task automatic start_traffic(input config_t value);
+    int first_block;
     plan_start.delete();
     plan_config.delete();
     plan_zero.delete();
     plan_from(0, value, 1'b0);
+    first_block = int'(value.sf_blocks) - 1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (int'(value.sf_blocks) - 1 - lane_skew[lane] < first_block)
+        first_block = int'(value.sf_blocks) - 1 - lane_skew[lane];
+    if (first_block < 1)
+      first_block = 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      set_lane_position(lane, 64 * (4 + lane_skew[lane]) + (8 - lane_phase[lane]) % 8);
+      set_lane_position(lane, 64 * (first_block + lane_skew[lane]) + (8 - lane_phase[lane]) % 8);
       lane_run[lane] = 1'b1;
     end
   endtask
@@ -1248,6 +1256,7 @@ module ddm_tb;
     realtime deadline;
 
     value = default_config();
+    value.lock_good = 4'd0;
     value.fill_target = 9'd230;
     power_up();
     apply_config(value);
@@ -1283,7 +1292,7 @@ module ddm_tb;
       error("BUF_CNT counts no restart after the overflow");
     expect_counters(last, 8'h00, 0, "overflow");
 
-    wait_resume(since, 2, 12000.0, "the overflow");
+    wait_resume(since, 1, 12000.0, "the overflow");
     resync_ok = 1'b0;
     snapshot(1'b1, last);
     wait_apb_cycles(4);
@@ -1453,13 +1462,13 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(6);
     start_traffic(value);
-    wait_frame_starts(2, 8000.0, "steady output");
+    wait_frame_starts(1, 8000.0, "steady output");
     resync_ok = 1'b1;
 
     pulses = 6;
     for (int pulse = 0; pulse < pulses; pulse++) begin
       since = resyncs;
-      repeat (40 + test_random(500)) @(negedge clk_dsp);
+      repeat (40 + test_random(250)) @(negedge clk_dsp);
       pulse_reset(0, pulse == 0 ? 1 : 1 + test_random(4));
       access_after_reset(pulse);
       if (pulse % 4 == 0 || pulse % 4 == 3) begin
@@ -1471,7 +1480,7 @@ module ddm_tb;
           error("overflow counted after rst_dsp_n");
       end
       if (pulse % 2 == 1)
-        wait_resume(since, 1, 10000.0, "rst_dsp_n");
+        wait_resume(since, 0, 10000.0, "rst_dsp_n");
     end
     wait_resume(since, 1, 10000.0, "rst_dsp_n");
 
@@ -1486,7 +1495,7 @@ module ddm_tb;
       pulse_reset(0, 1 + test_random(4));
       wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the apply interrupted by rst_dsp_n");
       void'(switch_traffic(value, 1'b0));
-      wait_resume(since, 2, 12000.0, "rst_dsp_n during an apply");
+      wait_resume(since, 0, 12000.0, "rst_dsp_n during an apply");
     end
 
     resets_around_apply(0, 12, value);
@@ -1591,7 +1600,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(6);
     start_traffic(value);
-    wait_frame_starts(2, 8000.0, "steady output");
+    wait_frame_starts(1, 8000.0, "steady output");
     resync_ok = 1'b1;
     lock_hold = 8'hFF;
     lock_watch = 1'b1;
@@ -1601,10 +1610,10 @@ module ddm_tb;
     pulses = 6;
     for (int pulse = 0; pulse < pulses; pulse++) begin
       since = resyncs;
-      repeat (40 + test_random(400)) @(negedge clk_otn);
+      repeat (40 + test_random(200)) @(negedge clk_otn);
       pulse_reset(1, pulse == 0 ? 1 : 1 + test_random(4));
       access_after_reset(pulse % 3);
-      wait_resume(since, 1, 10000.0, "rst_otn_n");
+      wait_resume(since, 0, 10000.0, "rst_otn_n");
     end
     snapshot(1'b1, counters);
     expect_counters(counters, 8'h00, 0, "rst_otn_n pulses");
@@ -1627,7 +1636,7 @@ module ddm_tb;
     apb_read(REG_BLOCK_CNT, data);
     if (longint'(data) > blocks_out - released_blocks)
       error($sformatf("BLOCK_CNT %0d is not from after rst_otn_n", data));
-    wait_resume(since, 1, 10000.0, "a long rst_otn_n");
+    wait_resume(since, 0, 10000.0, "a long rst_otn_n");
 
     // apply while clk_otn is held in reset
     since = resyncs;
@@ -1645,7 +1654,7 @@ module ddm_tb;
     void'(switch_traffic(value, 1'b0));
     rst_otn_n = 1'b1;
     wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the apply after rst_otn_n");
-    wait_resume(since, 2, 12000.0, "an apply held by rst_otn_n");
+    wait_resume(since, 1, 12000.0, "an apply held by rst_otn_n");
 
     // rst_otn_n during an apply
     for (int round = 0; round < 2; round++) begin
@@ -1658,7 +1667,7 @@ module ddm_tb;
       pulse_reset(1, 1 + test_random(4));
       wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the apply interrupted by rst_otn_n");
       void'(switch_traffic(value, 1'b0));
-      wait_resume(since, 2, 12000.0, "rst_otn_n during an apply");
+      wait_resume(since, 0, 12000.0, "rst_otn_n during an apply");
     end
 
     // the reader holds back what the last FILL_TARGET gives
@@ -1667,7 +1676,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_stop[lane] = stop;
     wait_lane_stopped(6000.0);
-    repeat (600) @(negedge clk_dsp);
+    repeat (300) @(negedge clk_dsp);
     wait_idle_output(200, 6000.0, "the output to stop");
     check_held_blocks(stop, int'(value.fill_target), "after the rst_otn_n pulses around APPLY");
     for (int lane = 0; lane < LANES; lane++)
@@ -1703,7 +1712,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(6);
     start_traffic(value);
-    wait_frame_starts(2, 8000.0, "steady output");
+    wait_frame_starts(1, 8000.0, "steady output");
     snapshot(1'b1, first);
     lock_hold = 8'hFF;
     lock_watch = 1'b1;
@@ -1778,7 +1787,7 @@ module ddm_tb;
     wait_apb_cycles(4);
     rst_otn_n = 1'b1;
     wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the reload after rst_otn_n");
-    wait_resume(since, 2, 12000.0, "rst_apb_n with a pending apply");
+    wait_resume(since, 1, 12000.0, "rst_apb_n with a pending apply");
     lock_watch = 1'b0;
 
     // rst_apb_n during an apply: the transfer completes from the applied configuration
@@ -1795,7 +1804,7 @@ module ddm_tb;
     switched = switch_traffic(value, 1'b0);
     wait_apb_cycles(4);
     wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the apply that rst_apb_n met");
-    wait_resume(since, 2, 12000.0, "rst_apb_n during an apply");
+    wait_resume(since, 1, 12000.0, "rst_apb_n during an apply");
     if (resume_superframe < switched)
       error($sformatf("output resumes at superframe %0d, before the applied marker from %0d", resume_superframe,
                       switched));
@@ -1812,7 +1821,7 @@ module ddm_tb;
     since = resyncs;
     pulse_reset(0, 1 + test_random(4));
     access_after_reset(1);
-    wait_resume(since, 2, 12000.0, "rst_apb_n then rst_dsp_n");
+    wait_resume(since, 1, 12000.0, "rst_apb_n then rst_dsp_n");
     snapshot(1'b0, counters);
     expect_counters(counters, 8'h00, 0, "after rst_apb_n then rst_dsp_n");
     expect_no_comp_errors(counters, "after rst_apb_n then rst_dsp_n");
@@ -1858,7 +1867,7 @@ module ddm_tb;
     wait_frame_starts(1, 10000.0, "output");
     if (resume_superframe < faulty + 3)
       error($sformatf("output starts at superframe %0d, before lane 3 can lock", resume_superframe));
-    wait_frame_starts(2, 4000.0, "output at eight phases");
+    wait_frame_starts(1, 4000.0, "output at eight phases");
 
     // one missed marker while locked changes nothing
     faulty = latest_superframe() + 1;
@@ -1892,7 +1901,7 @@ module ddm_tb;
     rst_dsp_n = 1'b1;
     note($sformatf("new lane phases %0d %0d %0d %0d %0d %0d %0d %0d, lane 3 marker %0d corrupted", order[0],
                    order[1], order[2], order[3], order[4], order[5], order[6], order[7], faulty));
-    wait_resume(since, 2, 12000.0, "new phases");
+    wait_resume(since, 1, 12000.0, "new phases");
     if (resume_superframe < faulty + 3)
       error($sformatf("output resumes at superframe %0d, before lane 3 can lock", resume_superframe));
     snapshot(1'b0, counters);
@@ -1928,7 +1937,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lead[lane] = 0;
     line_up_lanes(lead);
-    wait_resume(since, 2, 12000.0, "lane 3 came back within the deskew window");
+    wait_resume(since, 1, 12000.0, "lane 3 came back within the deskew window");
     snapshot(1'b0, counters);
     expect_counters(counters, 8'h00, 0, "lane 3 beyond the window");
     expect_no_comp_errors(counters, "lane 3 beyond the window");
@@ -1955,7 +1964,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(6);
     start_traffic(value);
-    wait_frame_starts(2, 10000.0, "steady output");
+    wait_frame_starts(1, 10000.0, "steady output");
     snapshot(1'b1, first);
 
     // LOCK_BAD - 1 missed markers: the lane flywheels
@@ -1977,7 +1986,7 @@ module ddm_tb;
       marker_fault[fault_key(3, faulty + miss, 0)] = test_random(32);
     wait_sent(faulty + 3, 6000.0, "past three missed markers");
     longest_gap = 0;
-    wait_resume(since, 2, 12000.0, "lane 3 lost lock");
+    wait_resume(since, 1, 12000.0, "lane 3 lost lock");
     if (lock_fell != 8'h08)
       error($sformatf("sts_lock fell in lanes %02h, expected lane 3 only", lock_fell));
     if (longest_gap < 100)
@@ -2013,7 +2022,7 @@ module ddm_tb;
     value.lock_bad = 4'd1;
     since = resyncs;
     apply_config(value);
-    wait_resume(since, 1, 12000.0, "the apply of LOCK_BAD 1");
+    wait_resume(since, 0, 12000.0, "the apply of LOCK_BAD 1");
     for (int lane = 0; lane < LANES; lane++)
       lead[lane] = lane == 3 ? 0 : 24;
     line_up_lanes(lead);
@@ -2028,7 +2037,7 @@ module ddm_tb;
       marker_fault[fault_key(lane, faulty + 1, 0)] = test_random(32);
     end
     wait_sent(faulty + 3, 8000.0, "past the missed markers");
-    wait_resume(since, 2, 12000.0, "lane 3 relocked");
+    wait_resume(since, 1, 12000.0, "lane 3 relocked");
     if (resume_superframe != faulty + 2)
       error($sformatf("output resumes at superframe %0d, expected %0d with lane 3's second start",
                       resume_superframe, faulty + 2));
@@ -2037,6 +2046,24 @@ module ddm_tb;
     expect_no_comp_errors(counters, "lane 3 relocked");
     if (counters.buffer != 32'h0001_0000)
       error($sformatf("BUF_CNT %08h, expected one restart and no overflow", counters.buffer));
+
+    // LOCK_GOOD 1 on a new marker. Lane 0 misses the marker that its CHECK state expects, hunts
+    // again and locks two superframes after the others. A miss in CHECK is not a lock loss.
+    value.marker = MARKER_A;
+    value.lock_good = 4'd1;
+    since = resyncs;
+    apply_config(value);
+    faulty = switch_traffic(value, 1'b0);
+    marker_fault[fault_key(0, faulty + 1, 0)] = test_random(32);
+    wait_resume(since, 1, 12000.0, "lane 0 missed a marker in CHECK");
+    if (resume_superframe != faulty + 3)
+      error($sformatf("output resumes at superframe %0d, expected %0d after lane 0 missed marker %0d in CHECK",
+                      resume_superframe, faulty + 3, faulty + 1));
+    snapshot(1'b0, counters);
+    expect_counters(counters, 8'hFF, 1, "a marker missed in CHECK");
+    expect_no_comp_errors(counters, "a marker missed in CHECK");
+    if (counters.buffer[15:0] != 0)
+      error("overflow while lane 0 locked two superframes late");
   endtask
 
   // Blocks with a wrong composition, and counters cleared while they count
@@ -2070,7 +2097,7 @@ module ddm_tb;
       expected_count[lane] = 0;
     end
     start_traffic(value);
-    wait_frame_starts(2, 8000.0, "steady output");
+    wait_frame_starts(1, 8000.0, "steady output");
     snapshot(1'b1, first);
 
     // single wrong blocks, among them a superframe start and a last block
@@ -2130,7 +2157,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_stop[lane] = stop_first;
     wait_lane_stopped(6000.0);
-    repeat (600) @(negedge clk_dsp);
+    repeat (300) @(negedge clk_dsp);
     wait_idle_output(200, 6000.0, "the output to stop");
     check_held_blocks(stop_first, 96, "first stop");
     snapshot(1'b1, first);
@@ -2150,7 +2177,7 @@ module ddm_tb;
       snapshots++;
     end
     valid_share = 16;
-    repeat (600) @(negedge clk_dsp);
+    repeat (300) @(negedge clk_dsp);
     wait_idle_output(200, 6000.0, "the output to stop");
     check_held_blocks(stop_last, 96, "second stop");
     snapshot(1'b1, counters);
@@ -2479,7 +2506,7 @@ module ddm_tb;
     wait_frame_starts(1, 4000.0, "output after the alarm checks");
   endtask
 
-  localparam int SWEEP_STEPS = 30;
+  localparam int SWEEP_STEPS = 26;
 
   // Deskew at the skew limit, restarts at many block offsets, a stale start, and lock losses
   // around the acceptance of a set
@@ -2514,7 +2541,8 @@ module ddm_tb;
 
     // lane 2 becomes 16 blocks late without a restart, then a restart at full rate
     lane_pause[2] = 256;
-    wait_frame_starts(2, 6000.0, "output while lane 2 falls behind");
+    wait_lanes_lined_up(4000.0);
+    wait_frame_starts(1, 6000.0, "output while lane 2 falls behind");
     resync_ok = 1'b1;
     since = resyncs;
     valid_share = 20;
@@ -2528,9 +2556,10 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (lane != 2)
         lane_pause[lane] = 128;
-    wait_frame_starts(2, 8000.0, "output while the lanes line up");
+    wait_lanes_lined_up(4000.0);
     lane_pause[7] = 96;
-    wait_frame_starts(2, 8000.0, "output while lane 7 falls behind");
+    wait_lanes_lined_up(4000.0);
+    wait_frame_starts(1, 8000.0, "output while lane 7 falls behind");
     resync_ok = 1'b1;
     offsets = '{1, 5, 9, 13, 17, 20, 22, 24, 26, 28, 30, 32};
     foreach (offsets[i]) begin
@@ -2538,7 +2567,7 @@ module ddm_tb;
       while (!(gen_block[0] == offsets[i] && gen_amplitude[0] < 8))
         @(negedge clk_dsp);
       pulse_reset(1, 1 + test_random(2));
-      wait_resume(since, 1, 12000.0, $sformatf("a restart %0d blocks after the marker", offsets[i]));
+      wait_resume(since, 0, 12000.0, $sformatf("a restart %0d blocks after the marker", offsets[i]));
     end
 
     // a stale start: lane 7 loses lock right after the early lanes' starts
@@ -2546,7 +2575,7 @@ module ddm_tb;
     value.lock_good = 4'd0;
     since = resyncs;
     apply_config(value);
-    wait_resume(since, 1, 12000.0, "the apply of LOCK_BAD 1");
+    wait_resume(since, 0, 12000.0, "the apply of LOCK_BAD 1");
     since = resyncs;
     faulty = latest_superframe() + 1;
     while (!(gen_superframe[0] == faulty - 1 && gen_block[0] == 30))
@@ -2556,7 +2585,6 @@ module ddm_tb;
     marker_fault[fault_key(7, faulty + 2, 0)] = test_random(32);
     wait_sent(faulty + 3, 8000.0, "past lane 7's missed markers");
     wait_resume(since, 1, 12000.0, "lane 7 lost lock during deskew");
-    wait_frame_starts(1, 6000.0, "output after the stale start");
     if (resume_superframe <= faulty)
       error($sformatf("output resumes at superframe %0d, with lane 7 out of lock", resume_superframe));
 
@@ -2572,7 +2600,7 @@ module ddm_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (lane != 7)
         lane_pause[lane] = 64;
-    wait_resume(since, 1, 12000.0, "lane 7 came within the deskew window");
+    wait_resume(since, 0, 12000.0, "lane 7 came within the deskew window");
 
     // Lane 5 leads the others and misses every other marker, and its lead grows each time, by two
     // words up to 40 and then by one. Its lock loss then restarts the buffers from well after the
@@ -2583,11 +2611,11 @@ module ddm_tb;
     value.fill_target = 9'd3;
     since = resyncs;
     apply_config(value);
-    wait_resume(since, 1, 12000.0, "the apply for the restart sweep");
+    wait_resume(since, 0, 12000.0, "the apply for the restart sweep");
     snapshot(1'b1, counters);
     valid_share = 20;
     for (int lane = 0; lane < LANES; lane++)
-      lead[lane] = lane == 5 ? 20 : 0;
+      lead[lane] = lane == 5 ? 28 : 0;
     line_up_lanes(lead);
     wait_lanes_lined_up(4000.0);
     base = latest_superframe() + 1;
@@ -2608,7 +2636,7 @@ module ddm_tb;
                        int'((lane_position(5) - lane_position(0)) / 8)));
       for (int lane = 0; lane < LANES; lane++)
         if (lane != 5)
-          lane_pause[lane] = step < 10 ? 2 : 1;
+          lane_pause[lane] = step < 6 ? 2 : 1;
     end
 
     // how the missed markers fell against the output of the set just before each
@@ -2630,7 +2658,7 @@ module ddm_tb;
       error("the restart sweep never met the start of the output");
     valid_share = 16;
     since = resyncs;
-    wait_resume(since, 2, 12000.0, "the restart sweep");
+    wait_resume(since, 1, 12000.0, "the restart sweep");
     apb_read(REG_ALARM, data);
     if (data[0])
       error($sformatf("ALARM reads %08h after the restart sweep", data));
