@@ -33,5 +33,8 @@ fourstate-bad:
 
 # The README's test command
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-lane-function model-test ci-lane synth-top fourstate fourstate-bad
+	$(MAKE) -j 4 --output-sync=target ci-function ci-lane-function model-test ci-lane synth-top fourstate fourstate-bad own-bad
 	$(MAKE) ci-early
+
+# The project's own sign-off scripts
+include scripts/own.mk

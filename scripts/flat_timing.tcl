@@ -1,0 +1,135 @@
+# Flat timing of the top with every lane copy, one corner and mode a session, in sta
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set corner [setting CORNER ss]
+set mode [setting MODE func]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Final netlists and parasitics of both levels
+set top [setting TOP ddm_top]
+set lane [setting LANE ddm_lane]
+set top_netlist [setting TOP_NETLIST build/$top/6_final.v]
+set lane_netlist [setting LANE_NETLIST build/$lane/6_final.v]
+set top_spef [string map [list CORNER $corner] [setting TOP_SPEF build/$top/6_final_CORNER.spef]]
+set lane_spef [string map [list CORNER $corner] [setting LANE_SPEF build/$lane/6_final_CORNER.spef]]
+set sdc [setting SDC constraints/${top}_$mode.sdc]
+set sram fakeregfile_128x64
+set sram_lib $platform/lib/NLDM/$sram.lib
+
+# SRAM clock pins must lead their launching flops by this much at FF (ps)
+set sram_lead 25.0
+
+set failures 0
+proc result {ok name figure limit {note ""}} {
+  global failures
+  puts [string trimright [format "%s %s %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $limit $note]]
+  if {!$ok} { incr failures }
+}
+proc cannot_run {message} {
+  global corner mode
+  puts "FAIL flat_timing_${mode}_$corner $message"
+  exit 1
+}
+# A command run in the caller's scope. An error or any warning stops the check.
+proc clean {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} error]
+  set messages [sta::redirect_string_end]
+  if {$failed} { cannot_run $error }
+  set warnings [regexp -all -inline {Warning[^\n]*} $messages]
+  if {[llength $warnings]} { cannot_run "[llength $warnings] warnings, the first: [lindex $warnings 0]" }
+  return $messages
+}
+if {$corner ni {ss tt ff}} { cannot_run "unknown corner $corner" }
+foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc $sram_lib] {
+  if {![file readable $file]} { cannot_run "cannot read $file" }
+}
+
+# Liberty of the corner. The SRAM has a typical view only, which the SDC derates.
+# The kit's SIMPLE libraries carry timing groups on output pins (STA-1212), which the flow ignores too.
+suppress_msg 1212
+foreach vt {L R SL} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_[string toupper $corner]_nldm_${date}.lib*]
+  }
+}
+read_liberty $sram_lib
+
+# Both levels linked into one netlist, the top's constraints, and parasitics for each lane copy
+read_verilog $lane_netlist
+read_verilog $top_netlist
+clean {link_design $top}
+set ::clock_tree_built 1
+clean {read_sdc $sdc}
+set parasitics [list {} $top_spef]
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $lane} { lappend parasitics [get_full_name $cell] $lane_spef }
+}
+if {[llength $parasitics] == 2} { cannot_run "no $lane in $top" }
+foreach {path file} $parasitics {
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  clean {read_spef {*}$options $file}
+}
+# Every driver of a net carries parasitics. An output left open has no net and needs none.
+set unannotated {}
+foreach line [split [clean {report_parasitic_annotation -report_unannotated}] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+  lappend unannotated $name
+}
+if {[llength $unannotated]} { cannot_run "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]" }
+puts "flat_timing: $top with [expr {[llength $parasitics] / 2 - 1}] copies of $lane, $mode at $corner"
+
+# Setup and hold over every endpoint
+foreach {check delay} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
+  set path [lindex [find_timing_paths -path_delay $delay] 0]
+  if {$path eq ""} { cannot_run "no $check checks" }
+  result [expr {$worst >= 0}] ${check}_${mode}_$corner [format "%+.1fps" $worst] 0ps \
+    [format "(TNS %.1fps, worst at %s)" $total [get_full_name [$path pin]]]
+}
+
+# SRAM clock advance at FF.
+# The advance is a property of the tree, so it is read without the SDC's derates, from the clock pin of
+# each flop that launches into the SRAM's inputs of that clock.
+if {$corner eq "ff" && $mode eq "func"} {
+  unset_timing_derate
+  set pins_of_clock {wclk {wen_in waddr_in* wdata_in* wmask_in*} rclk {ren_in raddr_in*}}
+  set worst inf
+  set worst_pin ""
+  set clock_pins 0
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ne $sram} continue
+    set name [get_full_name $cell]
+    dict for {clock_pin inputs} $pins_of_clock {
+      set sram_arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+      if {![string is double -strict $sram_arrival]} { cannot_run "no clock at $name/$clock_pin" }
+      set sinks [get_pins [lmap input $inputs {string cat $name/ $input}]]
+      set launching 0
+      foreach start [get_fanin -to $sinks -flat -startpoints_only] {
+        set cell_name [get_property [$start instance] ref_name]
+        if {![regexp {^(DFF|SDF)} $cell_name]} continue
+        set lead [expr {[get_property $start arrival_min_rise] - $sram_arrival}]
+        if {$lead < $worst} {
+          set worst $lead
+          set worst_pin "$name/$clock_pin from [get_full_name $start]"
+        }
+        incr launching
+      }
+      if {$launching} { incr clock_pins }
+    }
+  }
+  if {!$clock_pins} { cannot_run "no SRAM clock pin with a launching flop" }
+  result [expr {$worst >= $sram_lead}] sram_clock_lead_ff [format "%.1fps" $worst] ${sram_lead}ps \
+    "($clock_pins clock pins, worst $worst_pin)"
+}
+
+if {$failures} {
+  puts "flat_timing: $failures targets missed"
+  exit 1
+}
+puts "flat_timing: all targets met"
