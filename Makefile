@@ -93,26 +93,106 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.key
 
 .SECONDARY:
 
-# Lane views for the top, from the placed lane until the routed lane exists
-ABSTRACT_INPUTS = flow/abstract.tcl flow/setup.tcl constraints/ddm_lane_func.sdc $(BUILD)/ddm_lane/3_place.odb
-$(BUILD)/ddm_lane/abstract.key: FORCE $(BUILD)/ddm_lane/3_place.odb
-	$(call write_key,$(ABSTRACT_INPUTS),$(call level_env,ddm_lane))
-$(BUILD)/ddm_lane/ddm_lane.lef $(BUILD)/ddm_lane/ddm_lane_ss.lib &: $(BUILD)/ddm_lane/abstract.key
-	@$(call level_env,ddm_lane) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/abstract.tcl > $(BUILD)/ddm_lane/logs/abstract.log 2>&1 \
-	  || { tail -30 $(BUILD)/ddm_lane/logs/abstract.log; exit 1; }
+# Stages after placement.
+# They time the slow and fast corners together, so each macro's view of every corner is read, named as its
+# SS view with _tt or _ff in place of _ss.
+corner_libs = $(foreach lib,$(MACRO_LIBS_$(1)),$(subst _ss.lib,_$(2).lib,$(lib)))
+all_corner_libs = $(sort $(foreach corner,ss tt ff,$(call corner_libs,$(1),$(corner))))
+corner_env = MACRO_LIBS_SS="$(call corner_libs,$(1),ss)" MACRO_LIBS_TT="$(call corner_libs,$(1),tt)" \
+  MACRO_LIBS_FF="$(call corner_libs,$(1),ff)"
+LATE_SCRIPTS = flow/corners.tcl flow/stage_report.tcl flow/$*.cfg.tcl flow/$*.route.cfg.tcl constraints/$*_func.sdc $(call all_corner_libs,$*)
+
+CTS_INPUTS = flow/cts.tcl $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
+$(BUILD)/%/4_cts.key: FORCE $(BUILD)/%/3_place.odb $$(call all_corner_libs,$$*)
+	$(call write_key,$(CTS_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.key
+	@export $(call corner_env,$*); $(call openroad_run,flow/cts.tcl,4_cts)
+	@cat $(BUILD)/$*/cts_summary.rpt
+
+GRT_INPUTS = flow/grt.tcl $(LATE_SCRIPTS) $(BUILD)/$*/4_cts.odb
+$(BUILD)/%/5_grt.key: FORCE $(BUILD)/%/4_cts.odb
+	$(call write_key,$(GRT_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/5_grt.key
+	@export $(call corner_env,$*); $(call openroad_run,flow/grt.tcl,5_grt)
+	@cat $(BUILD)/$*/grt_summary.rpt
+
+ROUTE_INPUTS = flow/route.tcl flow/$*.cfg.tcl flow/$*.route.cfg.tcl $(BUILD)/$*/5_grt.odb
+$(BUILD)/%/5_route.key: FORCE $(BUILD)/%/5_grt.odb
+	$(call write_key,$(ROUTE_INPUTS),$(call level_env,$*))
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.key
+	@$(call openroad_run,flow/route.tcl,5_route)
+	@cat $(BUILD)/$*/route_summary.rpt
+
+FINAL_INPUTS = flow/final.tcl $(LATE_SCRIPTS) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
+$(BUILD)/%/6_final.key: FORCE $(BUILD)/%/5_route.odb
+	$(call write_key,$(FINAL_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.key
+	@export $(call corner_env,$*); $(call openroad_run,flow/final.tcl,6_final)
+	@cat $(BUILD)/$*/final_summary.rpt
+
+# GDS: the routed DEF with the cells' layouts. The SRAMs have no layout in the platform.
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ddm_lane := $(CELL_GDS)
+GDS_ddm_top := $(CELL_GDS) $(BUILD)/ddm_lane/6_final.gds
+GDS_EMPTY_ddm_top := fakeregfile_128x64
+GDS_INPUTS = flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(CELL_LEFS) $(MACRO_LEFS_$*) $(GDS_$*) $(BUILD)/$*/6_final.def
+$(BUILD)/%/gds.key: FORCE $(BUILD)/%/6_final.def $$(GDS_$$*)
+	$(call write_key,$(GDS_INPUTS),$(GDS_EMPTY_$*))
+$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.key
+	@start=$$SECONDS; python3 flow/gds.py --def $(BUILD)/$*/6_final.def --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS_$*) --gds $(GDS_$*) --allow-empty "$(GDS_EMPTY_$*)" --out $@ \
+	  > $(BUILD)/$*/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }; \
+	  echo "$*: 6_gds took $$((SECONDS - start)) s"
+
+# Pictures for the documents
+PICTURE_INPUTS = flow/pictures.tcl $(BUILD)/$*/5_grt.odb $(BUILD)/$*/6_final.odb
+$(BUILD)/%/pictures.key: FORCE $(BUILD)/%/6_final.odb
+	$(call write_key,$(PICTURE_INPUTS),)
+$(BUILD)/%/layout.png $(BUILD)/%/congestion.png: $(BUILD)/%/pictures.key
+	@for picture in layout congestion; do \
+	  PICTURE=$$picture $(call level_env,$*) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/pictures.tcl \
+	    > $(BUILD)/$*/logs/picture_$$picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture_$$picture.log; exit 1; }; \
+	done
+
+# Lane views for the top, from the routed lane: abstract LEF, and Liberty for each corner from a session
+# of its own
+VIEWS_INPUTS = flow/views.tcl flow/corners.tcl constraints/ddm_lane_func.sdc $(BUILD)/ddm_lane/6_final.odb
+$(BUILD)/ddm_lane/views.key: FORCE $(BUILD)/ddm_lane/6_final.odb
+	$(call write_key,$(VIEWS_INPUTS),$(call level_env,ddm_lane))
+$(BUILD)/ddm_lane/ddm_lane.lef $(BUILD)/ddm_lane/ddm_lane_ss.lib $(BUILD)/ddm_lane/ddm_lane_tt.lib $(BUILD)/ddm_lane/ddm_lane_ff.lib &: $(BUILD)/ddm_lane/views.key
+	@for corner in ss tt ff; do \
+	  export $(call corner_env,ddm_lane) CORNER=$$corner; \
+	  $(call level_env,ddm_lane) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(BUILD)/ddm_lane/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/ddm_lane/logs/views_$$corner.log; exit 1; }; \
+	done
 
 # Level targets
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane synth-top floorplan-top pdn-top scan-top place-top
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane views-lane pictures-lane
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top final-top gds-top pictures-top
 synth-lane: $(BUILD)/ddm_lane/1_synth.v
 floorplan-lane: $(BUILD)/ddm_lane/2_floorplan.odb
 pdn-lane: $(BUILD)/ddm_lane/2_pdn.odb
 scan-lane: $(BUILD)/ddm_lane/2_scan.odb
 place-lane: $(BUILD)/ddm_lane/3_place.odb
+cts-lane: $(BUILD)/ddm_lane/4_cts.odb
+grt-lane: $(BUILD)/ddm_lane/5_grt.odb
+route-lane: $(BUILD)/ddm_lane/5_route.odb
+final-lane: $(BUILD)/ddm_lane/6_final.odb
+gds-lane: $(BUILD)/ddm_lane/6_final.gds
+views-lane: $(BUILD)/ddm_lane/ddm_lane.lef $(BUILD)/ddm_lane/ddm_lane_ss.lib $(BUILD)/ddm_lane/ddm_lane_tt.lib $(BUILD)/ddm_lane/ddm_lane_ff.lib
+pictures-lane: $(BUILD)/ddm_lane/layout.png $(BUILD)/ddm_lane/congestion.png
 synth-top: $(BUILD)/ddm_top/1_synth.v
 floorplan-top: $(BUILD)/ddm_top/2_floorplan.odb
 pdn-top: $(BUILD)/ddm_top/2_pdn.odb
 scan-top: $(BUILD)/ddm_top/2_scan.odb
 place-top: $(BUILD)/ddm_top/3_place.odb
+cts-top: $(BUILD)/ddm_top/4_cts.odb
+grt-top: $(BUILD)/ddm_top/5_grt.odb
+route-top: $(BUILD)/ddm_top/5_route.odb
+final-top: $(BUILD)/ddm_top/6_final.odb
+gds-top: $(BUILD)/ddm_top/6_final.gds
+pictures-top: $(BUILD)/ddm_top/layout.png $(BUILD)/ddm_top/congestion.png
 
 # Floorplan and scan check
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad

@@ -38,3 +38,15 @@ ci:
 
 # The project's own sign-off scripts
 include scripts/own.mk
+
+# Sign-off: both levels from the checkout to GDS, the command on the lane and then on the top, and the
+# project's own scripts. Every step runs, and the target fails at the end if any step failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) gds-lane views-lane || status=1; \
+	$(SIGNOFF) run signoff/ddm_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) gds-top || status=1; \
+	$(SIGNOFF) run signoff/ddm_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own || status=1; \
+	exit $$status

@@ -1,0 +1,66 @@
+# Clock tree, then setup and hold repair over the slow and fast corners
+set corners {ss ff}
+source flow/corners.tcl
+source flow/stage_report.tcl
+source flow/$design.cfg.tcl
+source flow/$design.route.cfg.tcl
+read_db $out/3_place.odb
+read_constraints $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# The platform's clock wire (51 ohm/um) is about M4. The tree is built against the layer it will mostly use.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Tree
+repair_clock_inverters
+if {$design eq "ddm_top"} {
+  source flow/sram_clocks.tcl
+  detach_sram_clocks
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -repair_clock_nets {*}$clock_tree_arguments
+report_cts -out_file $out/cts.rpt
+if {$design eq "ddm_top"} {
+  attach_sram_clocks $sram_clock_levels
+}
+detailed_placement {*}$legalize_arguments
+
+# Port budgets now count from the tree's mean register arrival
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set summary [open $out/cts_summary.rpt w]
+puts $summary "$design clock tree, before repair"
+report_slack $summary
+
+# Setup, then hold with both corners loaded
+repair_timing -setup -setup_margin $setup_margin -verbose
+# The top's port budgets count from the clock at its pins, so its hold repair needs delay cells and more buffers
+if {[llength $hold_cells]} { unset_dont_use [get_lib_cells $hold_cells] }
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[llength $hold_cells]} { set_dont_use [get_lib_cells $hold_cells] }
+
+# Legalization
+detailed_placement {*}$legalize_arguments
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $out/4_cts.odb
+
+# Reports
+estimate_parasitics -placement
+puts $summary "$design clock tree, after repair"
+report_slack $summary
+puts $summary "  clock arrival (late, derated):"
+report_clock_tree $summary
+puts $summary "  hold buffers:"
+report_hold_buffers $summary
+close $summary
+report_paths $out/cts_timing.rpt
+report_clock_skew -setup -digits 1 > $out/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $out/cts_skew.rpt
+report_clock_latency -digits 1 >> $out/cts_skew.rpt

@@ -1,0 +1,20 @@
+# ddm_top settings from the clock tree on, kept apart so that a change reruns no stage before it
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers BUFx12_ASAP7_75t_SL
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_tree_arguments {}
+set setup_margin 0
+set hold_margin 10
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
+set hold_buffer_percent 50
+# SRAM clock pins join the register tree this many buffer levels above the nearest register's leaf
+set sram_clock_levels 2
+
+# Routing
+set min_clock_route_layer M4
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Final
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,72 @@
+# Global routing with repair on its parasitics, and the congestion picture
+set corners {ss ff}
+source flow/corners.tcl
+source flow/stage_report.tcl
+source flow/$design.cfg.tcl
+source flow/$design.route.cfg.tcl
+load_design $out/4_cts.odb
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Layers
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route.
+# Congestion is allowed here so that the report and picture show where it lies. The stage fails on
+# overflow after writing them.
+tee -variable route_log [list global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose]
+estimate_parasitics -global_routing
+
+set summary [open $out/grt_summary.rpt w]
+puts $summary "$design global route, before repair"
+report_slack $summary
+
+# Repair on global-route parasitics, then route again.
+# A second full route took 5 minutes on the lane, where the incremental one took 12.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement {*}$legalize_arguments
+check_placement -verbose
+global_connect
+tee -variable repair_log [list global_route -congestion_report_file $out/congestion_repair.rpt -allow_congestion]
+append route_log $repair_log
+
+# ASAP7's technology LEF has no antenna rules, so there is nothing to repair. check_antennas on the
+# global route was stopped after 15 minutes on scan_en (11,881 pins) without a result.
+
+write_db $out/5_grt.odb
+write_guides $out/route.guide
+
+# Reports
+estimate_parasitics -global_routing
+puts $summary "$design global route, after repair"
+report_slack $summary
+puts $summary "  clock arrival (late, derated):"
+report_clock_tree $summary
+puts $summary "  hold buffers:"
+report_hold_buffers $summary
+
+# Overflow from the last congestion table
+set overflow ""
+foreach line [split $route_log "\n"] {
+  regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+}
+if {$overflow eq ""} {
+  error "no congestion table in the global route's output"
+}
+puts $summary "  overflow $overflow"
+close $summary
+report_paths $out/grt_timing.rpt
+
+# Congestion picture
+save_image -resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1200.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} -display_option [list "Heat Maps/Routing Congestion" true] $out/5_grt_congestion.png
+
+if {$overflow > 0} {
+  error "global route leaves an overflow of $overflow: see $out/congestion.rpt and $out/5_grt_congestion.png"
+}

@@ -1,0 +1,95 @@
+# SRAM clock pins at the top: off the macro tree, then hung early on the register tree.
+# The tree builder would put the SRAMs on one macro tree with the lanes and clock them far from their flops.
+# Each pin is joined instead to the tree net a few buffer levels above the leaf that clocks the nearest
+# register of its own clock, so that it leads the flops that launch into it and the SRAM's hold is met
+# without delay chains.
+
+proc detach_sram_clocks {} {
+  set ::sram_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    foreach pin {wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      lappend ::sram_clock_pins [list $inst $pin [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  puts "sram clocks: [llength $::sram_clock_pins] pins taken off the tree"
+}
+
+# The tree net that clocks a register instance, and the net one buffer above a given net
+proc register_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} { return NULL }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# The clock multiplexer at the root of a tree net: dsp, otn, apb, or nothing
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set name [[$driver getInst] getName]
+    if {[regexp {^u_(dsp|otn|apb)_clock_mux/} $name -> root]} { return $root }
+    set net [parent_net $net]
+  }
+  return ""
+}
+
+proc attach_sram_clocks {levels} {
+  set block [ord::get_db_block]
+
+  # Registers of the dsp and otn trees, by the root of their tree net
+  set roots {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set net [register_clock_net $inst]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $roots $name]} { dict set roots $name [clock_root $net] }
+    set root [dict get $roots $name]
+    if {$root in {dsp otn}} {
+      lappend registers $root [list [$inst getLocation] $net]
+    }
+  }
+
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst pin
+    set root [dict get {wclk dsp rclk otn} $pin]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach {name register} $registers {
+      if {$name ne $root} continue
+      lassign $register location net
+      lassign $location rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} { error "sram clocks: no register on the $root tree for [$inst getName]" }
+    set net $best
+    for {set level 0} {$level < $levels} {incr level} {
+      set parent [parent_net $net]
+      if {$parent eq "NULL" || [clock_root $parent] ne $root} break
+      set net $parent
+    }
+    [$inst findITerm $pin] connect $net
+    puts [format "sram clocks: %s/%s on %s" [$inst getName] $pin [$net getName]]
+  }
+}
