@@ -79,3 +79,23 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 
      - 4,212
      - top_place_2.rst
+   * - Lane clock tree and route 1
+     - b961e3c
+     - detailed route, stopped in its second pass
+     - met at global route
+     - 0
+     - met at SS and FF (global route)
+     - 0
+     - 30,177 after the first pass
+     - 11,058
+     - lane_cts_route_1.rst
+   * - Top clock tree and global route 1
+     - b961e3c
+     - global route (trial, lane views from its clock tree)
+     - -150.9 (clk_dsp)
+     - -1.5
+     - -205.4 ps at FF
+     - 110,825
+     - 
+     - 4,971
+     - top_cts_grt_1.rst
