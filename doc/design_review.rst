@@ -193,3 +193,27 @@ Faults found later
      - serious
      - ddm_deskew does not accept a set in a cycle in which any lane loses lock.
      - bench ``test=deskew``
+   * - P1
+     - The top's strip, sized by cell area at 52%, cannot carry the top's vertical wiring.
+       The lanes block M1 to M6 and the top has no horizontal layer above M6, so every
+       vertical top wire runs inside the strip, and global route overflows by 110,825.
+     - serious
+     - Open. A 19.9 um strip routes globally with 95 overflows, at the cost of the 52%
+       target. Less vertical traffic (scan entry beside each lane, rx hold buffers in the
+       feed column) is the other way.
+     - run record Top clock tree and global route 1
+   * - P2
+     - The channel between lanes 3 and 4 has no rows, so the clk_dsp trunk from the west pin
+       is one buffered wire of 200 ps, and the tree builder puts the top's registers 280 ps
+       behind the lane flops to balance the lanes' published latency.
+     - serious
+     - Open. Rows for the trunk in that channel, the clock multiplexer at the pin, and the
+       top's registers balanced to the lane flops.
+     - run record Top clock tree and global route 1
+   * - P3
+     - Stitching moved each scan_out port to its chain's tail but left synthesis's tie-off
+       buffer on the old net, which the netlist writer printed as a second driver of the
+       port.
+     - moderate
+     - The final stage removes the loadless tie-off buffers and their tie cell.
+     - scan shift check (``scan_drivers``) on the placed lane; not yet run on a final netlist
