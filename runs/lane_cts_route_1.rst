@@ -48,11 +48,21 @@ Global route
 No overflow, and timing is met at both corners on the global route's parasitics. The hold
 buffers stay well under the lane's 8%.
 
+Two faults showed up in these stages. scan_en drives all 11,881 scan flops straight from
+the port, because case analysis holds it constant and repair_design then leaves it alone.
+That gives the lane's views a large input capacitance on scan_en and slows routing; the
+next run buffers it before the tree. The platform's FF RVT SIMPLE library is a later
+release than its SS one, and its XOR, XNOR and half-adder arcs do not match (STA-1111), so
+hold at FF on those cells may read optimistic in the two-corner sessions. Hold margin also
+wore down from 10 ps to 1.4 ps at FF through the reroute after repair.
+
 Detailed route
 --------------
 
-The detailed router's first pass took 62 minutes and left 30,177 violations, and its
-second pass ran at about 10% in 7.5 minutes. The run had not finished when this record was
+Pin access took 9 minutes. The detailed router's first pass took 62 minutes and left
+30,177 violations, mostly on M2 (7,515 end-of-line keep-outs, 5,982 rechecks and 2,578
+shorts), with 20 to 23 GB in use. Its second pass was at 22,093 violations when it was
+stopped. The run had not finished when this record was
 written, so the lane has no routed database, GDS, hand-off views or sign-off run yet.
 
 The layer table above shows why. M2 carries 58% of its tracks and M5 4%: with the same
