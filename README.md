@@ -83,7 +83,8 @@ CI, about two minutes). Stages rerun when the content of their inputs changes.
 
 The project needs these tools on the machine: `signoff` (the sign-off command; only its
 SIGNOFF PASS signs the design off), Yosys with its built-in `read_slang`, OpenROAD and
-OpenSTA with the ORFS ASAP7 platform (`FLOW_HOME`, default /opt/orfs/flow), Verilator 5,
+OpenSTA with the ORFS ASAP7 platform (`FLOW_HOME`, default /opt/orfs/flow), the KLayout Python
+module (`klayout.db`, for the GDS merge), Verilator 5,
 Icarus Verilog, Python 3, GNU make, `jq`, and `rumur` for `make model`. `.ci/run` installs
 the Debian packages among them.
 
