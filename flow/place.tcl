@@ -21,7 +21,12 @@ source flow/stitch.tcl
 # test_mode and scan_en are held by case analysis in both modes, so buffer_ports leaves them to repair_design.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# repair_design leaves a net alone while case analysis holds it, which would leave the scan_en port driving
+# every scan flop. The case is lifted for the repair, so scan_en gets its buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalization
 detailed_placement {*}$legalize_arguments

@@ -50,8 +50,10 @@ buffers stay well under the lane's 8%.
 
 Two faults showed up in these stages. scan_en drives all 11,881 scan flops straight from
 the port, because case analysis holds it constant and repair_design then leaves it alone.
-That gives the lane's views a large input capacitance on scan_en and slows routing; the
-next run buffers it before the tree. The platform's FF RVT SIMPLE library is a later
+That gives the lane's views a large input capacitance on scan_en and slows routing. The
+place stage now lifts the case analysis for its repair_design, and a trial placement of the
+lane then had four loads on the scan_en port, 893 repair buffers in 268 nets in all (485
+more cells), and setup still met at SS. The routed lane has not been rebuilt with it. The platform's FF RVT SIMPLE library is a later
 release than its SS one, and its XOR, XNOR and half-adder arcs do not match (STA-1111), so
 hold at FF on those cells may read optimistic in the two-corner sessions. Hold margin also
 wore down from 10 ps to 1.4 ps at FF through the reroute after repair.
