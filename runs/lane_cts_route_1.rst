@@ -105,6 +105,28 @@ database in a scratch copy, without repair, show what higher adjustments on M2 a
      - 0
 
 The last setting takes a third of the demand off M2 for 2% more wire, and the flow now
-carries it (flow/ddm_lane.route.cfg.tcl). Its detailed route has not been run.
+carries it (flow/ddm_lane.route.cfg.tcl). A second run from the same clock-tree database
+with this setting met setup and hold at SS and FF on the global route's parasitics (hold
+-2.0 ps on 7 endpoints at FF after repair), with no overflow, skew 107 ps at SS and 4.02%
+hold buffers. Its detailed route counted fewer violations at every step of the first pass
+that had been reached when this record was written:
+
+.. list-table:: Violations during the first detailed-route pass
+   :header-rows: 1
+
+   * - Progress
+     - M2 0.25 (first run)
+     - M2 0.55, M3 0.5 (second run)
+   * - 30%
+     - 6,170
+     - 4,707
+   * - 60%
+     - 11,624
+     - 8,975
+   * - 80%
+     - 15,566
+     - 11,425
+
+The second run had not finished its first pass, and neither run reached a routed database.
 
 .. image:: img/ddm_lane_congestion_small.png
