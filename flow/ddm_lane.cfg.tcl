@@ -20,8 +20,11 @@ set max_chain_length 500
 
 # Placement
 set place_timing_driven 0
-set place_density 0.68
-set place_arguments {}
+# The first two detailed routes stalled on pin access in their first pass (30,177 and about 15,000
+# violations). The placer now spreads the cells close to the lane's utilization, where 0.68 let them
+# cluster, and inflates cells where its routing estimate finds congestion, as the platform's stock flow does.
+set place_density 0.62
+set place_arguments {-routability_driven}
 set legalize_arguments {}
 
 # Routing

@@ -19,6 +19,9 @@ set min_clock_route_layer M4
 # M2 and M3 hold the cells' pins, so the global route is kept off them. At 0.25 on every layer M2 carried
 # 58% of its tracks, and the detailed router left 30,000 violations after its first pass.
 set layer_adjustments {M2 0.55 M3 0.5 M4 0.3 M5 0.2 M6 0.2}
+# The router's first pass took about 70 minutes at 8 threads. Twelve iterations bound the run; violations
+# that remain are listed in route_drc.rpt and stand in the run record.
+set route_end_iteration 12
 
 # Final
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
