@@ -27,9 +27,17 @@ SYNTH_LIBS_ddm_lane :=
 PERIOD_ddm_top := 1176
 KEEP_ddm_top := ddm_pipe_reg*
 BLACKBOXES_ddm_top := ddm_lane
-MACRO_LEFS_ddm_top := $(SRAM_LEF) $(BUILD)/ddm_lane/ddm_lane.lef
-MACRO_LIBS_ddm_top := $(SRAM_LIB) $(BUILD)/ddm_lane/ddm_lane_ss.lib
+# The top is built up to its detailed route on the lane's early views, written from the lane's clock-tree
+# database, so that it does not wait for the lane's route. Its final stage, GDS and sign-off read the
+# routed lane's views, and the final stage stops if the two LEFs differ.
+LANE_EARLY := $(BUILD)/ddm_lane/early
+MACRO_LEFS_ddm_top := $(SRAM_LEF) $(LANE_EARLY)/ddm_lane.lef
+MACRO_LIBS_ddm_top := $(SRAM_LIB) $(LANE_EARLY)/ddm_lane_ss.lib
 SYNTH_LIBS_ddm_top := $(SRAM_LIB)
+FINAL_LEFS_ddm_lane := $(MACRO_LEFS_ddm_lane)
+FINAL_LIBS_ddm_lane := $(MACRO_LIBS_ddm_lane)
+FINAL_LEFS_ddm_top := $(SRAM_LEF) $(BUILD)/ddm_lane/ddm_lane.lef
+FINAL_LIBS_ddm_top := $(SRAM_LIB) $(BUILD)/ddm_lane/ddm_lane_ss.lib
 
 JSON_ddm_lane ?= designs/ddm_lane.json
 JSON_ddm_top ?= design.json
@@ -96,24 +104,27 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.key
 # Stages after placement.
 # They time the slow and fast corners together, so each macro's view of every corner is read, named as its
 # SS view with _tt or _ff in place of _ss.
-corner_libs = $(foreach lib,$(MACRO_LIBS_$(1)),$(subst _ss.lib,_$(2).lib,$(lib)))
-all_corner_libs = $(sort $(foreach corner,ss tt ff,$(call corner_libs,$(1),$(corner))))
+# The final stage reads the macros' final views (FINAL_LIBS), the others the views the level is built on.
+corner_libs = $(foreach lib,$(1),$(subst _ss.lib,_$(2).lib,$(lib)))
+all_corner_libs = $(sort $(foreach corner,ss tt ff,$(call corner_libs,$(MACRO_LIBS_$(1)),$(corner))))
+final_corner_libs = $(sort $(foreach corner,ss tt ff,$(call corner_libs,$(FINAL_LIBS_$(1)),$(corner))))
 corner_env = MACRO_LIBS_SS="$(call corner_libs,$(1),ss)" MACRO_LIBS_TT="$(call corner_libs,$(1),tt)" \
   MACRO_LIBS_FF="$(call corner_libs,$(1),ff)"
-LATE_SCRIPTS = flow/corners.tcl flow/stage_report.tcl flow/$*.cfg.tcl flow/$*.route.cfg.tcl constraints/$*_func.sdc $(call all_corner_libs,$*)
+LATE_COMMON = flow/corners.tcl flow/stage_report.tcl flow/$*.cfg.tcl flow/$*.route.cfg.tcl constraints/$*_func.sdc
+LATE_SCRIPTS = $(LATE_COMMON) $(call all_corner_libs,$*)
 
 CTS_INPUTS = flow/cts.tcl $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
 $(BUILD)/%/4_cts.key: FORCE $(BUILD)/%/3_place.odb $$(call all_corner_libs,$$*)
-	$(call write_key,$(CTS_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+	$(call write_key,$(CTS_INPUTS),$(call level_env,$*) $(call corner_env,$(MACRO_LIBS_$*)))
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.key
-	@export $(call corner_env,$*); $(call openroad_run,flow/cts.tcl,4_cts)
+	@export $(call corner_env,$(MACRO_LIBS_$*)); $(call openroad_run,flow/cts.tcl,4_cts)
 	@cat $(BUILD)/$*/cts_summary.rpt
 
 GRT_INPUTS = flow/grt.tcl $(LATE_SCRIPTS) $(BUILD)/$*/4_cts.odb
 $(BUILD)/%/5_grt.key: FORCE $(BUILD)/%/4_cts.odb
-	$(call write_key,$(GRT_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+	$(call write_key,$(GRT_INPUTS),$(call level_env,$*) $(call corner_env,$(MACRO_LIBS_$*)))
 $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_grt.key
-	@export $(call corner_env,$*); $(call openroad_run,flow/grt.tcl,5_grt)
+	@export $(call corner_env,$(MACRO_LIBS_$*)); $(call openroad_run,flow/grt.tcl,5_grt)
 	@cat $(BUILD)/$*/grt_summary.rpt
 
 ROUTE_INPUTS = flow/route.tcl flow/$*.cfg.tcl flow/$*.route.cfg.tcl $(BUILD)/$*/5_grt.odb
@@ -123,11 +134,16 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.key
 	@$(call openroad_run,flow/route.tcl,5_route)
 	@cat $(BUILD)/$*/route_summary.rpt
 
-FINAL_INPUTS = flow/final.tcl $(LATE_SCRIPTS) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
-$(BUILD)/%/6_final.key: FORCE $(BUILD)/%/5_route.odb
-	$(call write_key,$(FINAL_INPUTS),$(call level_env,$*) $(call corner_env,$*))
+FINAL_INPUTS = flow/final.tcl $(LATE_COMMON) $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
+$(BUILD)/%/6_final.key: FORCE $(BUILD)/%/5_route.odb $$(call final_corner_libs,$$*) $$(FINAL_LEFS_$$*)
+	$(call write_key,$(FINAL_INPUTS),$(call level_env,$*) $(call corner_env,$(FINAL_LIBS_$*)))
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.key
-	@export $(call corner_env,$*); $(call openroad_run,flow/final.tcl,6_final)
+	@for lef in $(filter-out $(FINAL_LEFS_$*),$(MACRO_LEFS_$*)); do \
+	  final=$$(for f in $(FINAL_LEFS_$*); do [ "$$(basename $$f)" = "$$(basename $$lef)" ] && echo $$f; done); \
+	  [ -n "$$final" ] || { echo "$*: no final view for $$lef"; exit 1; }; \
+	  cmp -s $$lef $$final || { echo "$*: $$lef and $$final differ; the level must be rebuilt on the final view"; exit 1; }; \
+	done
+	@export $(call corner_env,$(FINAL_LIBS_$*)); $(call openroad_run,flow/final.tcl,6_final)
 	@cat $(BUILD)/$*/final_summary.rpt
 
 # GDS: the routed DEF with the cells' layouts. The SRAMs have no layout in the platform.
@@ -136,12 +152,12 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 GDS_ddm_lane := $(CELL_GDS)
 GDS_ddm_top := $(CELL_GDS) $(BUILD)/ddm_lane/6_final.gds
 GDS_EMPTY_ddm_top := fakeregfile_128x64
-GDS_INPUTS = flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(CELL_LEFS) $(MACRO_LEFS_$*) $(GDS_$*) $(BUILD)/$*/6_final.def
+GDS_INPUTS = flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(CELL_LEFS) $(FINAL_LEFS_$*) $(GDS_$*) $(BUILD)/$*/6_final.def
 $(BUILD)/%/gds.key: FORCE $(BUILD)/%/6_final.def $$(GDS_$$*)
 	$(call write_key,$(GDS_INPUTS),$(GDS_EMPTY_$*))
 $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.key
 	@start=$$SECONDS; python3 flow/gds.py --def $(BUILD)/$*/6_final.def --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS_$*) --gds $(GDS_$*) --allow-empty "$(GDS_EMPTY_$*)" --out $@ \
+	  --lef $(CELL_LEFS) $(FINAL_LEFS_$*) --gds $(GDS_$*) --allow-empty "$(GDS_EMPTY_$*)" --out $@ \
 	  > $(BUILD)/$*/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }; \
 	  echo "$*: 6_gds took $$((SECONDS - start)) s"
 
@@ -162,13 +178,24 @@ $(BUILD)/ddm_lane/views.key: FORCE $(BUILD)/ddm_lane/6_final.odb
 	$(call write_key,$(VIEWS_INPUTS),$(call level_env,ddm_lane))
 $(BUILD)/ddm_lane/ddm_lane.lef $(BUILD)/ddm_lane/ddm_lane_ss.lib $(BUILD)/ddm_lane/ddm_lane_tt.lib $(BUILD)/ddm_lane/ddm_lane_ff.lib &: $(BUILD)/ddm_lane/views.key
 	@for corner in ss tt ff; do \
-	  export $(call corner_env,ddm_lane) CORNER=$$corner; \
+	  export CORNER=$$corner MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=; \
 	  $(call level_env,ddm_lane) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(BUILD)/ddm_lane/logs/views_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/ddm_lane/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# Early lane views, from the lane's clock-tree database, each corner in a session of its own
+EARLY_VIEWS_INPUTS = flow/views.tcl flow/corners.tcl flow/ddm_lane.route.cfg.tcl constraints/ddm_lane_func.sdc $(BUILD)/ddm_lane/4_cts.odb
+$(LANE_EARLY)/views.key: FORCE $(BUILD)/ddm_lane/4_cts.odb
+	$(call write_key,$(EARLY_VIEWS_INPUTS),$(call level_env,ddm_lane))
+$(LANE_EARLY)/ddm_lane.lef $(LANE_EARLY)/ddm_lane_ss.lib $(LANE_EARLY)/ddm_lane_tt.lib $(LANE_EARLY)/ddm_lane_ff.lib &: $(LANE_EARLY)/views.key
+	@for corner in ss tt ff; do \
+	  export CORNER=$$corner VIEW_SOURCE=4_cts VIEWS_DIR=$(LANE_EARLY) MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=; \
+	  $(call level_env,ddm_lane) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(BUILD)/ddm_lane/logs/early_views_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/ddm_lane/logs/early_views_$$corner.log; exit 1; }; \
+	done
+
 # Level targets
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane views-lane pictures-lane
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane early-views-lane views-lane pictures-lane
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top final-top gds-top pictures-top
 synth-lane: $(BUILD)/ddm_lane/1_synth.v
 floorplan-lane: $(BUILD)/ddm_lane/2_floorplan.odb
@@ -180,6 +207,7 @@ grt-lane: $(BUILD)/ddm_lane/5_grt.odb
 route-lane: $(BUILD)/ddm_lane/5_route.odb
 final-lane: $(BUILD)/ddm_lane/6_final.odb
 gds-lane: $(BUILD)/ddm_lane/6_final.gds
+early-views-lane: $(LANE_EARLY)/ddm_lane.lef $(LANE_EARLY)/ddm_lane_ss.lib $(LANE_EARLY)/ddm_lane_tt.lib $(LANE_EARLY)/ddm_lane_ff.lib
 views-lane: $(BUILD)/ddm_lane/ddm_lane.lef $(BUILD)/ddm_lane/ddm_lane_ss.lib $(BUILD)/ddm_lane/ddm_lane_tt.lib $(BUILD)/ddm_lane/ddm_lane_ff.lib
 pictures-lane: $(BUILD)/ddm_lane/layout.png $(BUILD)/ddm_lane/congestion.png
 synth-top: $(BUILD)/ddm_top/1_synth.v

@@ -1,9 +1,18 @@
-# Hand-off views of a routed block for one corner: Liberty, and at SS the abstract LEF.
+# Hand-off views of a block for one corner: Liberty, and at SS the abstract LEF.
 # A session loads one corner only. With several, every view took the slow clock-to-output.
+# VIEW_SOURCE 6_final (the default) reads the routed block with its extracted parasitics. 4_cts gives the
+# early views, from the clock-tree database with placement estimates, which the top is built on while the
+# lane is routed. VIEWS_DIR is where they go.
 set corner $::env(CORNER)
 set corners [list $corner]
 source flow/corners.tcl
-read_db $out/6_final.odb
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+if {$source ni {6_final 4_cts}} {
+  error "VIEW_SOURCE $source: views come from 6_final or 4_cts"
+}
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $out}]
+file mkdir $views
+read_db $out/$source.odb
 
 # Constraints without port drivers.
 # write_timing_model counts a port's driving cell into every arc of the model, and the top adds its own.
@@ -14,7 +23,7 @@ regsub -all -line {^[ \t]*set_driving_cell[ \t].*$} $constraints {} constraints
 if {[string match *set_driving_cell* $constraints]} {
   error "$::env(SDC_FUNC): a set_driving_cell that spans lines is left in the views' constraints"
 }
-set views_sdc $out/${design}_views.sdc
+set views_sdc $views/${design}_views.sdc
 set channel [open $views_sdc w]
 puts -nonewline $channel $constraints
 close $channel
@@ -22,9 +31,16 @@ close $channel
 set ::clock_tree_built 1
 read_constraints $views_sdc
 set_propagated_clock [all_clocks]
-read_spef $out/6_final_$corner.spef
+if {$source eq "6_final"} {
+  read_spef $out/6_final_$corner.spef
+} else {
+  source flow/$design.route.cfg.tcl
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
