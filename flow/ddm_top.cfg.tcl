@@ -7,6 +7,11 @@ set lane_count 8
 set core_margin 2.16
 set feed_column 2.16
 set lane_keepout 1.08
+# The strip's width is set by its vertical wiring, not by its cell area. The lanes block M1 to M6, so every
+# vertical top wire runs beside them. Global route with three congestion iterations overflowed by 110,825
+# with the strip at 52% (11.6 um), by 20,843 with an 8.3 um routing channel without rows beside that strip
+# (all of it around the output select at mid-height), and by 95 with a strip of rows 19.9 um wide.
+set strip_min_width 19.926
 set band_rows 8
 # Rows run up to the macros. The keep-outs are placement blockages on the sides that need them.
 set row_halo 0.0

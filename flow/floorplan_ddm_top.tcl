@@ -1,7 +1,8 @@
 # Top outline, lanes and SRAMs.
 # From west to east: a column for the rx input buffers, the lane column, the top's strip and the SRAM column.
 # Thin bands of rows run along the south and north edges for the scan entry and the scan output buffers,
-# which sit under their pins. The strip's width follows from the top's cell area at the target utilization.
+# which sit under their pins. The strip's width follows from the top's cell area at the target utilization,
+# or from its vertical wiring (strip_min_width) where that needs more.
 set row_height 0.27
 set site_width 0.054
 set lane [[ord::get_db] findMaster ddm_lane]
@@ -26,13 +27,15 @@ set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
 set strip_rows [expr {round($core_height / $row_height) - 2 * $band_rows}]
 set strip_height [expr {$strip_rows * $row_height}]
 set taps_area [expr {2 * $tap_area * $strip_rows}]
-set strip_width [on_sites [expr {($cell_area / $core_utilization + $taps_area) / $strip_height}]]
+set area_width [on_sites [expr {($cell_area / $core_utilization + $taps_area) / $strip_height}]]
+set strip_width [expr {max($area_width, [on_sites $strip_min_width])}]
 set strip_x [on_sites [expr {$lane_x + $lane_width + $lane_keepout}]]
 set sram_x [expr {$strip_x + $strip_width + $sram_keepout}]
 set core_right [expr {$sram_x + $sram_width}]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: die %.3f x %.3f um, strip %.3f um wide" $die_width $die_height $strip_width]
+puts [format "floorplan: die %.3f x %.3f um, strip %.3f um wide (%.3f um at %.0f%%)" \
+  $die_width $die_height $strip_width $area_width [expr {100 * $core_utilization}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right [expr {$core_margin + $core_height}]]
