@@ -15,6 +15,10 @@ set sram_clock_levels 2
 # Routing
 set min_clock_route_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# With the tree's non-default rules the global route restarted 16 times without an end (GRT-0273)
+set clock_ndr 0
+# The router's iterations are bounded as in the lane; what remains is listed in route_drc.rpt
+set route_end_iteration 12
 
 # Final
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

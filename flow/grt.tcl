@@ -14,6 +14,20 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock nets' non-default rules.
+# On the top the router dropped the rule of a few more clock nets at each of 16 restarts in 20 minutes
+# (GRT-0273) and did not end. A level that sets clock_ndr 0 routes its clock nets at the default width.
+if {[info exists clock_ndr] && !$clock_ndr} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "grt: non-default rule taken off $cleared nets"
+}
+
 # Global route.
 # Congestion is allowed here so that the report and picture show where it lies. The stage fails on
 # overflow after writing them.
