@@ -33,8 +33,16 @@ foreach net [$block getNets] {
 }
 puts "final: $removed loadless scan_out tie-off buffers removed"
 
-# Fill
-filler_placement $filler_cells
+# Fill.
+# The placer fills each gap with the implant of its neighbours (DPL-0050 names a missing one), so each
+# filler that the settings name is used in all three Vts.
+set fillers {}
+foreach master $filler_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$vt]
+  }
+}
+filler_placement [lsort -unique $fillers]
 check_placement -verbose
 global_connect
 
