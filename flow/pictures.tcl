@@ -3,9 +3,11 @@ set out $::env(OUT_DIR)
 set width 640
 
 # Layout without the grid, or the global route's congestion over the placed cells
+# PICTURE_DB names another database for the layout, such as 5_route for a level that has not reached its final stage.
 set picture $::env(PICTURE)
+set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "6_final"}]
 if {$picture eq "layout"} {
-  read_db $out/6_final.odb
+  read_db $out/$database.odb
   set options {{Nets/Power false} {Nets/Ground false}}
 } else {
   read_db $out/5_grt.odb
