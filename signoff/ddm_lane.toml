@@ -1,5 +1,7 @@
 include = "signoff/ddm_lane.limits.toml"
 design = "designs/ddm_lane.json"
+# 67,000 cells: every tool gets twice its default time
+patience = 2
 
 [files]
 synth = "build/ddm_lane/1_synth.v"

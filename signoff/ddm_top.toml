@@ -1,5 +1,7 @@
 include = ["signoff/ddm_top.limits.toml", "signoff/ddm_top_lane_$lane.toml"]
 name = "ddm_top"
+# The top reads eight lanes flat in its GDS decks: every tool gets four times its default time
+patience = 4
 
 # The lane's views: "views" for a whole run, "early" before the lane has any
 [vars]
