@@ -58,9 +58,18 @@ module ddm_tb;
   logic clk_otn = 1'b0;
   logic clk_apb = 1'b0;
   logic clk_test = 1'b0;
-  logic rst_dsp_n = 1'b0;
-  logic rst_otn_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  // The resets start high and fall at 0.1 ns, before the first clock edge. A reset that starts
+  // low has no falling edge, so an asynchronous reset would act only at the first clock edge
+  // and registers would keep their start values until then.
+  logic rst_dsp_n = 1'b1;
+  logic rst_otn_n = 1'b1;
+  logic rst_apb_n = 1'b1;
+  initial begin
+    #0.1;
+    rst_dsp_n = 1'b0;
+    rst_otn_n = 1'b0;
+    rst_apb_n = 1'b0;
+  end
 
   initial forever #(DSP_PERIOD / 2) clk_dsp = ~clk_dsp;
 
