@@ -198,22 +198,41 @@ Faults found later
        The lanes block M1 to M6 and the top has no horizontal layer above M6, so every
        vertical top wire runs inside the strip, and global route overflows by 110,825.
      - serious
-     - Open. A 19.9 um strip routes globally with 95 overflows, at the cost of the 52%
-       target. Less vertical traffic (scan entry beside each lane, rx hold buffers in the
-       feed column) is the other way.
-     - run record Top clock tree and global route 1
+     - The strip is 19.9 um wide, set by routing; the top's starting utilization is about
+       30% of its free area against the 52% target, which stays open. An 8.3 um routing
+       channel without rows beside the 11.6 um strip, which would have kept 52%, overflowed
+       by 20,843 around the output select at mid-height.
+     - run records Top clock tree and global route 1 and First full pass
    * - P2
      - The channel between lanes 3 and 4 has no rows, so the clk_dsp trunk from the west pin
        is one buffered wire of 200 ps, and the tree builder puts the top's registers 280 ps
        behind the lane flops to balance the lanes' published latency.
      - serious
-     - Open. Rows for the trunk in that channel, the clock multiplexer at the pin, and the
+     - Open. On the 19.9 um strip the top's registers come to a mean of 887 ps with 556 ps
+       of skew at global route, behind 13 delay buffers and a register tree as tall as the
+       strip. Rows for the trunk in that channel, the clock multiplexer at the pin, and the
        top's registers balanced to the lane flops.
-     - run record Top clock tree and global route 1
+     - run records Top clock tree and global route 1 and First full pass
    * - P3
      - Stitching moved each scan_out port to its chain's tail but left synthesis's tie-off
        buffer on the old net, which the netlist writer printed as a second driver of the
        port.
      - moderate
      - The final stage removes the loadless tie-off buffers and their tie cell.
-     - scan shift check (``scan_drivers``) on the placed lane; not yet run on a final netlist
+     - scan shift check (``scan_drivers``) on the lane's final netlist (run record First full
+       pass)
+   * - P4
+     - The top was built up to its detailed route on lane views from the lane's clock-tree
+       database. The routed lane's abstract obstructs M1 to M6 from 0.031 um of its edges,
+       the early one from 0.247 um, so the top's wiring may not fit the routed lane.
+     - serious
+     - Open. The top's final stage compares the two LEFs and stops. Writing both abstracts
+       over the lane's whole outline keeps them equal.
+     - run record First full pass
+   * - P5
+     - The lane's east-edge pins sit on adjacent M4 tracks: the lane's router left one spacing
+       violation between the clk_dsp and wr_data[51] pins, and the top's router 204 violations,
+       mostly shorts against the lanes' abstracts, at the lanes' east edges where the pins are.
+     - serious
+     - Open. A free track around clk_dsp and a wider pin pitch, or pins on two layers.
+     - run record First full pass

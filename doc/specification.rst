@@ -704,7 +704,7 @@ at mid-height, and the APB, configuration and status logic at the north end. otu
 and the clk_otn pin cross the SRAM column on M6 to the east edge.
 
 The sizes follow from the synthesized areas, by these rules, and are recorded in the run
-records (lane placement 2).
+records (Lane placement 2 and First full pass).
 
 .. list-table::
    :header-rows: 1
@@ -725,16 +725,32 @@ records (lane placement 2).
    * - Lane pitch and channel
      - 78.0 um, 10.5 um
      - about 3.5:1 needs a lane about 67 um tall; a channel of at most 12 um
-   * - Top strip
+   * - Top strip at 52%
      - 11.6 um wide
-     - top cell area (3,671 um2 with scan) at 52% of the strip, plus its taps
-   * - Top die
+     - top cell area (3,674 um2 with scan) at 52% of the strip, plus its taps
+   * - Top strip as built
+     - 19.9 um wide
+     - the strip's vertical wiring (below)
+   * - Top die and core
+     - 298.4 x 630.7 um, core 294.1 x 626.4 um
+     - eight lane pitches, the scan bands at south and north, the feed column, lane column, strip
+       and SRAM column, with a 2.16 um margin
+   * - Top die at 52%
      - 290.1 x 630.7 um
-     - eight lane pitches, the scan bands at south and north, strip and SRAM column
+     - the same with the 11.6 um strip
 
 The plan's lane pitch of 67.2 um (two SRAM heights) assumed a lane of about 26,000 cells.
 The lane is 2.5 times that, and at 67.2 um it would be 5.6:1. The pitch is therefore 78 um,
 and each lane's two SRAMs keep to the lower 67.2 um of its pitch.
+
+The strip's width is set by its vertical wiring, not by its cell area. The lanes block M1 to
+M6, and the top has no horizontal signal layer above M6, so every vertical top wire runs
+inside the strip. At 52% (11.6 um) the top's global route overflowed by 110,825. With an
+8.3 um routing channel without rows beside the 11.6 um strip it overflowed by 20,843, nearly
+all around the output select at mid-height. A strip of rows 19.9 um wide gave 95, each with
+three congestion iterations (run record First full pass). The top's starting utilization is
+therefore about 30% of its free area, against the 52% target; the floorplan takes the wider
+of the two widths and prints both.
 
 The top's free area is its strip. The bands along the south and north edges and the feed
 column on the west hold only the cells under their pins (scan entry flops, scan output

@@ -99,3 +99,33 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 
      - 4,971
      - top_cts_grt_1.rst
+   * - Top strip trial: 8.3 um routing channel beside the 11.6 um strip
+     - b26db97 with the trial setting (not committed)
+     - global route (three congestion iterations, on trial placement and tree)
+     - -93.5 (clk_dsp, placed)
+     - -0.1
+     - 
+     - 20,843
+     - 
+     - 4,276
+     - full_pass_1.rst
+   * - Lane, first full pass
+     - d34800b
+     - sign-off run
+     - +108.4 (SS, extracted)
+     - 0
+     - -1.0 ps at FF (func), -246.8 ps at SS (shift)
+     - 0
+     - 1 after routing; 0 by sign-off's deck
+     - 11,254
+     - full_pass_1.rst
+   * - Top, first full pass
+     - d34800b
+     - detailed route, on the lane's early views
+     - -38.3 (clk_dsp, global route)
+     - -0.07
+     - -164.5 ps at FF
+     - 0
+     - 207 after routing
+     - 5,166
+     - full_pass_1.rst

@@ -1,0 +1,15 @@
+name,figure,value
+ddm_lane,bench_cycles,5065
+ddm_lane,bench_otuc_gbps,106.18
+ddm_lane,cell_area_um2,11253.8
+ddm_lane,core_area_um2,17327.1
+ddm_lane,die_area_um2,17612.6
+ddm_lane,excepted_endpoints,0
+ddm_lane,exceptions,4
+ddm_lane,hold_slack_ns,-0.246764
+ddm_lane,period_ns,1.176
+ddm_lane,power_mw,29.9378
+ddm_lane,setup_slack_ns,0.10835
+ddm_lane,synth_cells,65793
+ddm_lane,timed_endpoints,47876
+ddm_lane,wire_length_um,404760
