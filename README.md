@@ -85,7 +85,9 @@ puts the top's starting utilization at about 30%, below the 52% target (design r
 | Top routing, DRC, GDS, IR drop, sign-off | detailed route on the early lane views: 207 violations; no final stage, GDS or sign-off run (open) | first full pass |
 | Lane sign-off run | SIGNOFF FAIL on the first run, whose failures were stale pending rows and the open items mutants, gatesim, slack, electrical and sdc; the second run, with those rows removed, ended SIGNOFF OPEN (22 passed; open: mutants, gatesim, slack, electrical, sdc), before the bench's reset was corrected; gatesim has passed since (commit a8fa92b) | first full pass |
 
-Figures in the table come from commit d34800b unless a row names another. The runs
+Figures in the table come from commit d34800b unless a row names another. The top's bench,
+coverage and mutant figures of commit 67fd147 came out the same on commit a8fa92b, with the
+corrected bench (106.18 and 136.05 Gb/s, 99.8% and 100%, 29 of 30 and 19 of 20). The runs
 table in runs/ lists every run with its commit.
 
 ## Building and testing
