@@ -27,12 +27,15 @@ SYNTH_LIBS_ddm_lane :=
 PERIOD_ddm_top := 1176
 KEEP_ddm_top := ddm_pipe_reg*
 BLACKBOXES_ddm_top := ddm_lane
-# The top is built up to its detailed route on the lane's early views, written from the lane's clock-tree
-# database, so that it does not wait for the lane's route. Its final stage, GDS and sign-off read the
-# routed lane's views, and the final stage stops if the two LEFs differ.
+# The top is built on the routed lane's views (LANE_VIEWS = final). With LANE_VIEWS = early it is built up to
+# its detailed route on early views, written from the lane's clock-tree database, so that it need not wait
+# for the lane's route; its final stage, GDS and sign-off always read the routed lane's views, and the final
+# stage stops if the two LEFs differ. Both abstracts cover the lane's whole outline.
+LANE_VIEWS ?= final
 LANE_EARLY := $(BUILD)/ddm_lane/early
-MACRO_LEFS_ddm_top := $(SRAM_LEF) $(LANE_EARLY)/ddm_lane.lef
-MACRO_LIBS_ddm_top := $(SRAM_LIB) $(LANE_EARLY)/ddm_lane_ss.lib
+LANE_VIEWS_DIR := $(if $(filter early,$(LANE_VIEWS)),$(LANE_EARLY),$(if $(filter final,$(LANE_VIEWS)),$(BUILD)/ddm_lane,$(error LANE_VIEWS is early or final, not $(LANE_VIEWS))))
+MACRO_LEFS_ddm_top := $(SRAM_LEF) $(LANE_VIEWS_DIR)/ddm_lane.lef
+MACRO_LIBS_ddm_top := $(SRAM_LIB) $(LANE_VIEWS_DIR)/ddm_lane_ss.lib
 SYNTH_LIBS_ddm_top := $(SRAM_LIB)
 FINAL_LEFS_ddm_lane := $(MACRO_LEFS_ddm_lane)
 FINAL_LIBS_ddm_lane := $(MACRO_LIBS_ddm_lane)
@@ -61,9 +64,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Synthesis
+# Synthesis.
+# Of the design file, synthesis reads only the RTL list, so a change to the bench's runs leaves the key alone.
 $(BUILD)/%/1_synth.key: FORCE
-	$(call write_key,flow/synth.tcl $(call design_json,$*) $(call rtl_files,$*) $(SYNTH_LIBS_$*),$(call level_env,$*))
+	$(call write_key,flow/synth.tcl $(call rtl_files,$*) $(SYNTH_LIBS_$*),$(call level_env,$*) RTL="$(call rtl_files,$*)")
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
 	@mkdir -p $(BUILD)/$*/logs
 	@start=$$SECONDS; $(call level_env,$*) $(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/logs/1_synth.log 2>&1 \

@@ -41,6 +41,36 @@ if {$source eq "6_final"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# The abstract's obstructions cover each occupied layer over the block's whole outline. write_abstract_lef
+# bounds them by the shapes, so a routed block's reach its core margin and an early one's do not, and the
+# top would be placed on one abstract and finished on another.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set lef $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %g %g %g %g ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    ord::dbu_to_microns $value
+  }]]
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_obs 0
+  set rects 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^\s*RECT\s} $line]} {
+      set line "     $outline"
+      incr rects
+    } elseif {$in_obs && [regexp {^\s*POLYGON} $line]} {
+      error "views: obstruction shape that is not a rectangle in $lef: $line"
+    }
+    lappend written $line
+  }
+  if {$rects == 0} { error "views: no obstruction in $lef" }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  puts "views: $rects obstructions set to the outline, $outline"
 }
