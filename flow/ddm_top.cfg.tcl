@@ -13,6 +13,9 @@ set lane_keepout 1.08
 # (all of it around the output select at mid-height), and by 95 with a strip of rows 19.9 um wide.
 set strip_min_width 19.926
 set band_rows 8
+set trunk_rows 4
+set trunk_island_count 2
+set trunk_island_width 4.32
 # Rows run up to the macros. The keep-outs are placement blockages on the sides that need them.
 set row_halo 0.0
 set sram_keepout 1.62
@@ -39,7 +42,7 @@ set max_chain_length 500
 # Timing-driven net weights, set at an overflow of 0.3, threw the spread back to 0.76, and the placer did not
 # settle again within its 5000 iterations. The top places for wire length, as the lane does.
 set place_timing_driven 0
-set place_density 0.80
+set place_density 0.50
 # The free area is a set of thin strips between fixed blocks. The density penalty must grow slowly there,
 # or the placer diverges.
 set place_arguments {-max_phi_coef 1.02}
