@@ -53,7 +53,10 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=lock_loss"
+      "+test=lock_loss",
+      "+test=comp_err",
+      "+test=reset_hold",
+      "+test=carry"
     ],
     "timescale": "1ns/1ps"
   },

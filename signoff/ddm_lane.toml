@@ -113,7 +113,3 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
-
-[[mutants.keep]]
-module = "fakeregfile_128x64"
-reason = "simulation model of the SRAM macro, not design logic"

@@ -241,6 +241,21 @@ module ddm_tb;
     return longint'({lane[7:0], superframe[31:0], block[15:0]});
   endfunction
 
+  // Deep-carry data: data block p of a lane, counted from superframe 0, holds 2^96 - 2^t with
+  // t = p / 8 mod 96. With the default composition the dematcher's low ends just below that
+  // point for every t but 36, so its final rounding adds one to 2^96 - 2^t - 1 and carries
+  // through the t lowest data bits. Eight consecutive blocks give the same carry length to all
+  // eight dematchers.
+  bit carry_sweep = 1'b0;
+
+  function automatic logic [95:0] block_value(int superframe, int block, int lane);
+    int order;
+    if (!carry_sweep)
+      return block_data(content_seed, superframe, block, lane);
+    order = superframe * blocks_of(superframe) + block - 1;
+    return ~96'd0 << ((order / 8) % 96);
+  endfunction
+
   function automatic void prepare_block(int lane);
     int superframe;
     int block;
@@ -261,7 +276,7 @@ module ddm_tb;
         labels[2*amplitude +: 2] = labels[2*amplitude +: 2] + 2'd1 + 2'(traffic_random(3));
       end
     end else begin
-      if (!match(block_data(content_seed, superframe, block, lane), value.comp, labels))
+      if (!match(block_value(superframe, block, lane), value.comp, labels))
         error($sformatf("matcher gives no block for lane %0d superframe %0d block %0d comp %08h",
                         lane, superframe, block, value.comp));
       if (label_fault.exists(fault_key(lane, superframe, block))) begin
@@ -493,7 +508,7 @@ module ddm_tb;
 
   function automatic logic [159:0] expected_block(int superframe, int block, int lane);
     logic [95:0] data;
-    data = block_data(content_seed, superframe, block, lane);
+    data = block_value(superframe, block, lane);
     if (plan_zero[plan_of(superframe)] || label_fault.exists(fault_key(lane, superframe, block)))
       data = '0;
     return {block_signs(content_seed, superframe, block, lane), data};
@@ -2682,6 +2697,101 @@ module ddm_tb;
       error("overflow in the deskew run");
   endtask
 
+  // rst_dsp_n held for several clk_apb cycles at a random phase. While it is held every lane is
+  // in HUNT and the buffer logic is in reset, so sts_lock, LOCK and ALIGNED read zero.
+  task automatic hold_reset_dsp(input int cycles);
+    logic [31:0] data;
+    real assert_phase;
+    real release_phase;
+    assert_phase = real'(30 + test_random(int'(DSP_PERIOD * 1000.0) - 60)) / 1000.0;
+    release_phase = real'(30 + test_random(int'(DSP_PERIOD * 1000.0) - 60)) / 1000.0;
+    @(posedge clk_dsp);
+    #(assert_phase);
+    rst_dsp_n = 1'b0;
+
+    // two synchronizer flops and the output register on clk_apb
+    wait_apb_cycles(4);
+    if (sts_lock != 8'h00)
+      error($sformatf("sts_lock is %02h while rst_dsp_n is asserted", sts_lock));
+    apb_read(REG_LOCK, data);
+    if (data != 32'h0)
+      error($sformatf("LOCK reads %08h while rst_dsp_n is asserted", data));
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_ALIGNED])
+      error($sformatf("STATUS reads %08h while rst_dsp_n is asserted", data));
+    wait_apb_cycles(cycles);
+    if (sts_lock != 8'h00)
+      error($sformatf("sts_lock is %02h at the end of a held rst_dsp_n", sts_lock));
+
+    @(posedge clk_dsp);
+    #(release_phase);
+    rst_dsp_n = 1'b1;
+  endtask
+
+  // rst_dsp_n held in mid-traffic, then an access in the first cycle after it
+  task automatic test_reset_hold();
+    config_t value;
+    snapshot_t counters;
+    int since;
+
+    value = default_config();
+    value.comp = COMP_B;
+    value.marker = MARKER_B;
+    value.sf_blocks = 8'd33;
+    value.lock_good = 4'd0;
+    value.fill_target = 9'd24;
+    valid_common = 1'b0;
+    power_up();
+    apply_config(value);
+    random_phases();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_skew[lane] = test_random(6);
+    start_traffic(value);
+    wait_frame_starts(1, 8000.0, "steady output");
+    resync_ok = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      since = resyncs;
+      repeat (40 + test_random(300)) @(negedge clk_dsp);
+      if (sts_lock != 8'hFF)
+        error($sformatf("sts_lock is %02h before rst_dsp_n", sts_lock));
+      hold_reset_dsp(2 + test_random(12));
+      access_after_reset(round);
+      wait_resume(since, 1, 12000.0, "a held rst_dsp_n");
+    end
+
+    snapshot(1'b0, counters);
+    expect_counters(counters, 8'h00, 0, "after the held rst_dsp_n");
+    expect_no_comp_errors(counters, "after the held rst_dsp_n");
+    if (counters.buffer[15:0] != 0)
+      error("overflow counted in the held rst_dsp_n run");
+  endtask
+
+  // Twenty superframes of deep-carry data, so every dematcher of every lane sees every carry
+  // length of its final rounding
+  task automatic test_carry();
+    snapshot_t first;
+    snapshot_t last;
+
+    carry_sweep = 1'b1;
+    power_up();
+    random_phases();
+    start_traffic(default_config());
+    wait_frame_starts(1, 8000.0, "steady output");
+    snapshot(1'b1, first);
+    alarm_quiet = 1'b1;
+    wait_frame_starts(20, 30000.0, "twenty superframes of deep carries");
+    snapshot(1'b0, last);
+
+    expect_counters(last, 8'h00, 0, "carry sweep");
+    expect_no_comp_errors(last, "carry sweep");
+    check_block_count(first, last, "carry sweep");
+    if (last.buffer != 0)
+      error($sformatf("BUF_CNT %08h after the carry sweep", last.buffer));
+    if (resyncs != 1)
+      error($sformatf("%0d restarts of the output in the carry sweep", resyncs - 1));
+  endtask
+
   // Run selection
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2717,7 +2827,7 @@ module ddm_tb;
 
     check_matcher();
     if (!(test_name inside {"workload", "capacity", "overflow", "reset_dsp", "reset_otn", "reset_apb",
-                            "marker", "lock_loss", "comp_err", "apb", "deskew"}))
+                            "marker", "lock_loss", "comp_err", "apb", "deskew", "reset_hold", "carry"}))
       error($sformatf("unknown test %s", test_name));
     run_ready = 1'b1;
   end
@@ -2818,6 +2928,22 @@ module ddm_tb;
     wait (run_ready);
     if (test_name == "deskew") begin
       test_deskew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset_hold") begin
+      test_reset_hold();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "carry") begin
+      test_carry();
       finish_run();
     end
   end
