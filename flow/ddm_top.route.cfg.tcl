@@ -14,7 +14,9 @@ set sram_clock_levels 2
 
 # Routing
 set min_clock_route_layer M4
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The vertical layers M3, M5 and M7 carry every top wire that runs along the lanes. With 0.25 on every
+# layer the global route overflowed by 116 at lane 4's east edge, with 0.15 on those three by none.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 # With the tree's non-default rules the global route restarted 16 times without an end (GRT-0273)
 set clock_ndr 0
 # The router's iterations are bounded as in the lane; what remains is listed in route_drc.rpt
