@@ -1,4 +1,5 @@
 # ddm_lane, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
 
 # Mode
 # Shift mode gates every clock gate open through its test enable
@@ -21,16 +22,17 @@ set_load 10 [all_outputs]
 
 # Scan chains.
 # scan_in leaves the top's lockup latch, which opens on the falling edge of an early clk_test branch,
-# so it changes half a period after the lane's clock edge less the top's insertion delay.
-set_input_delay -clock clk_test -max 6000 [get_ports scan_in[*]]
-set_input_delay -clock clk_test -min 2500 [get_ports scan_in[*]]
-set_output_delay -clock clk_test -max 4000 [get_ports scan_out[*]]
-set_output_delay -clock clk_test -min 0 [get_ports scan_out[*]]
+# so it changes half a period after the lane's registers are clocked. Budgets count from their mean arrival.
+set lane_clock [at_mean_arrival clk_test]
+set_input_delay {*}$lane_clock -max 6000 [get_ports scan_in[*]]
+set_input_delay {*}$lane_clock -min 2500 [get_ports scan_in[*]]
+set_output_delay {*}$lane_clock -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$lane_clock -min 0 [get_ports scan_out[*]]
 
-# Functional ports, held by the top in shift, against clk_test at the pin
+# Functional ports, held by the top in shift
 set functional_inputs [get_ports {rx_* cfg_* buf_* rst_n}]
 set functional_outputs [get_ports {wr_* sts_*}]
-set_input_delay -clock clk_test -max 5000 $functional_inputs
-set_input_delay -clock clk_test -min 0 $functional_inputs
-set_output_delay -clock clk_test -max 5000 $functional_outputs
-set_output_delay -clock clk_test -min 0 $functional_outputs
+set_input_delay {*}$lane_clock -max 5000 $functional_inputs
+set_input_delay {*}$lane_clock -min 0 $functional_inputs
+set_output_delay {*}$lane_clock -max 5000 $functional_outputs
+set_output_delay {*}$lane_clock -min 0 $functional_outputs

@@ -6,7 +6,7 @@ ddm_lane,core_area_um2,17327.1
 ddm_lane,die_area_um2,17612.6
 ddm_lane,excepted_endpoints,0
 ddm_lane,exceptions,4
-ddm_lane,hold_slack_ns,-0.246764
+ddm_lane,hold_slack_ns,-0.001022
 ddm_lane,period_ns,1.176
 ddm_lane,power_mw,29.9378
 ddm_lane,setup_slack_ns,0.10835
