@@ -31,13 +31,22 @@ proc cannot_run {message} {
   puts "FAIL flat_timing_${mode}_$corner $message"
   exit 1
 }
-# A command run in the caller's scope. An error or any warning stops the check.
+# A lane output that the top leaves open has no net there, though the lane's SPEF names it
+proc open_lane_output {warning} {
+  if {![regexp {^Warning 1655: .* line \d+, \S+ not connected to net (\S+)\.$} $warning -> net]} { return 0 }
+  set pin [get_pins -quiet $net]
+  return [expr {$pin ne "" && [get_property $pin direction] eq "output" && [get_nets -quiet -of_objects $pin] in {"" NULL}}]
+}
+# A command run in the caller's scope. An error or any other warning stops the check.
 proc clean {command} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $command} error]
   set messages [sta::redirect_string_end]
   if {$failed} { cannot_run $error }
-  set warnings [regexp -all -inline {Warning[^\n]*} $messages]
+  set warnings {}
+  foreach warning [regexp -all -inline {Warning[^\n]*} $messages] {
+    if {![open_lane_output $warning]} { lappend warnings $warning }
+  }
   if {[llength $warnings]} { cannot_run "[llength $warnings] warnings, the first: [lindex $warnings 0]" }
   return $messages
 }
@@ -71,13 +80,15 @@ foreach {path file} $parasitics {
   set options [expr {$path eq "" ? {} : [list -path $path]}]
   clean {read_spef {*}$options $file}
 }
-# Every driver of a net carries parasitics. An output left open has no net and needs none.
+# Every driver of a net carries parasitics. An output left open, or an input port that nothing reads,
+# has no net and needs none.
 set unannotated {}
 foreach line [split [clean {report_parasitic_annotation -report_unannotated}] \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+  if {$pin eq "" && [get_ports -quiet $name] ne "" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
   lappend unannotated $name
 }
 if {[llength $unannotated]} { cannot_run "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]" }

@@ -55,13 +55,15 @@ clean {link_design $design}
 set ::clock_tree_built 1
 clean {read_sdc $sdc}
 clean {read_spef $spef}
-# Every driver of a net carries parasitics. An output left open has no net and needs none.
+# Every driver of a net carries parasitics. An output left open, or an input port that nothing reads,
+# has no net and needs none.
 set unannotated {}
 foreach line [split [clean {report_parasitic_annotation -report_unannotated}] \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+  if {$pin eq "" && [get_ports -quiet $name] ne "" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
   lappend unannotated $name
 }
 if {[llength $unannotated]} { cannot_run "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]" }
