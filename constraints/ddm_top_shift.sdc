@@ -1,4 +1,5 @@
 # ddm_top, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
 
 # Mode
 # Shift mode selects clk_test at every clock multiplexer
@@ -27,10 +28,13 @@ set_input_delay -clock clk_test -min 0 [get_ports scan_in[*]]
 set_output_delay -clock clk_test -max 5000 [get_ports scan_out[*]]
 set_output_delay -clock clk_test -min 0 [get_ports scan_out[*]]
 
-# Functional ports, held by the tester in shift, against clk_test at the pin
+# Functional ports, held by the tester in shift.
+# Their budgets count from the mean clk_test arrival at the registers, as the limits do. Only the scan
+# ports are timed against the pin.
+set register_clock [at_mean_arrival clk_test]
 set functional_inputs [get_ports {rx_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] rst_*}]
 set functional_outputs [get_ports {otuc_* apb_prdata[*] apb_pready apb_pslverr sts_*}]
-set_input_delay -clock clk_test -max 5000 $functional_inputs
-set_input_delay -clock clk_test -min 0 $functional_inputs
-set_output_delay -clock clk_test -max 5000 $functional_outputs
-set_output_delay -clock clk_test -min 0 $functional_outputs
+set_input_delay {*}$register_clock -max 5000 $functional_inputs
+set_input_delay {*}$register_clock -min 0 $functional_inputs
+set_output_delay {*}$register_clock -max 5000 $functional_outputs
+set_output_delay {*}$register_clock -min 0 $functional_outputs
