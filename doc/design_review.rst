@@ -208,11 +208,12 @@ Faults found later
        is one buffered wire of 200 ps, and the tree builder puts the top's registers 280 ps
        behind the lane flops to balance the lanes' published latency.
      - serious
-     - Open. On the 19.9 um strip the top's registers come to a mean of 887 ps with 556 ps
-       of skew at global route, behind 13 delay buffers and a register tree as tall as the
-       strip. Rows for the trunk in that channel, the clock multiplexer at the pin, and the
-       top's registers balanced to the lane flops.
-     - run records Top clock tree and global route 1 and First full pass
+     - Partly fixed. Two islands of four rows in that channel hold the trunk's buffers, and
+       the lane pins arrive 62 ps earlier (396 to 500 ps at SS after the tree). Still open:
+       the lane pins spread over 104 ps, and the top's registers come to a mean of 883 ps
+       with a register tree as tall as the strip. The clock multiplexer at the pin and a
+       balanced spine to the lane pins remain to be built.
+     - run records First full pass and Top on the routed lane views
    * - P3
      - Stitching moved each scan_out port to its chain's tail but left synthesis's tie-off
        buffer on the old net, which the netlist writer printed as a second driver of the
@@ -226,13 +227,16 @@ Faults found later
        database. The routed lane's abstract obstructs M1 to M6 from 0.031 um of its edges,
        the early one from 0.247 um, so the top's wiring may not fit the routed lane.
      - serious
-     - Open. The top's final stage compares the two LEFs and stops. Writing both abstracts
-       over the lane's whole outline keeps them equal.
-     - run record First full pass
+     - Both abstracts now cover the lane's whole outline, so they are equal while the pins
+       stay, and the top is built on the routed lane's views unless the early ones are asked
+       for.
+     - run record Top on the routed lane views
    * - P5
      - The lane's east-edge pins sit on adjacent M4 tracks: the lane's router left one spacing
        violation between the clk_dsp and wr_data[51] pins, and the top's router 204 violations,
        mostly shorts against the lanes' abstracts, at the lanes' east edges where the pins are.
      - serious
-     - Open. A free track around clk_dsp and a wider pin pitch, or pins on two layers.
-     - run record First full pass
+     - Partly fixed. On the routed lane views, with the strip spread and more capacity on the
+       vertical layers, the top's detailed route ended with no violation. The lane's own
+       spacing violation at clk_dsp stays until its pins leave a free track beside clk_dsp.
+     - run records First full pass and Top on the routed lane views

@@ -767,6 +767,9 @@ Clock trees
 clk_dsp enters on the west edge in the channel between lanes 3 and 4. A trunk runs east
 through that channel to a vertical spine just east of the lane column, which feeds each
 lane's clock pin, the two SRAM write clocks of that lane and the top's clk_dsp flops. The
+channel is otherwise free of cells, but two islands of four rows, 4.32 um wide at a third
+and two thirds of the lane's width, hold the trunk's buffers, so that the trunk is not one
+270 um wire. The
 lane's internal latency is published in its Liberty view, and the top balances the lane
 pins against it. The SRAM clock pins are taken off the macro tree and hung on the register
 tree early: each SRAM clock pin leads the arrival at its launching flops by at least 25 ps

@@ -129,3 +129,23 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 207 after routing
      - 5,166
      - full_pass_1.rst
+   * - Top on the routed lane views
+     - 2d4bda3
+     - sign-off run
+     - -79.3 (clk_dsp, SS, extracted)
+     - -5.20
+     - -39.0 ps at FF (func), -621 ps at SS (shift)
+     - 0
+     - 0 after routing; one rail short by sign-off's trace
+     - 5,091
+     - top_routed_views.rst
+   * - Lane sign-off, shift budgets at the mean arrival
+     - 3072b14
+     - sign-off run on the lane of d34800b
+     - +108.4 (SS, extracted)
+     - 0
+     - -1.0 ps at FF (func and shift)
+     - 0
+     - 0 by sign-off's deck
+     - 11,254
+     - top_routed_views.rst

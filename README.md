@@ -11,36 +11,38 @@ and placed eight times in the top (`ddm_top`).
 
 ![Routed ddm_lane, 261 x 67.5 um](runs/img/ddm_lane_route_full1.png)
 
-The routed lane above comes from the run First full pass (folder runs/).
+The routed lane above comes from the run First full pass, the routed top in
+runs/img/ddm_top_route_full2.png from the run Top on the routed lane views (folder runs/).
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (below). RTL, testbench, reference
 model, model checking, constraints for both modes and the flow from synthesis to GDS, with
-`make signoff`, are in place at full size.
+`make signoff`, are in place at full size. Both levels have now been through the whole
+flow, their GDS and a full sign-off run.
 
-The lane has been through the whole flow once: placement, clock tree, global route,
-detailed route (one violation left after twelve iterations), fill, extraction, GDS and its
-hand-off views, then `signoff run` and its own scripts (run record First full pass).
-Setup is met at every corner in both modes. The sign-off run leaves four items open: the
-lane's own mutant draw (25 of 30), hold in shift mode and by 1 ps at FF, the slew of the
-clock gates' test enables, and port budgets that count from the clock pin where the locked
-limits count from the mean register arrival. Its gate-level simulation failed from one of
-three random starts at the first clock edge, because the bench's resets started low with
-no falling edge; with that corrected (commit a8fa92b) every run passes.
-The run's routing, IR drop, equivalence and crossings checks pass, and so do DRC, on the 38 of
-189 windows that the deck ran on and with 23,031 markers in 14 rules that sign-off does not
-judge, and LVS, which traces the GDS's metal to the cells' pins since ASAP7 has no LVS
-deck.
+The lane (run record First full pass, its views written again in Top on the routed lane
+views) meets setup at every corner in both modes. Its latest sign-off run, on commit
+3072b14, ended SIGNOFF OPEN with 23 checks passed and three open: slack (hold misses by
+1.0 ps at FF on two scan inputs), electrical (the clock gates' test enables, whose
+test_mode net is not buffered) and sdc (the rx budgets count from the clock pin in the SDC
+and from the mean register arrival in the sign-off configuration). Its own mutant draw is
+now caught (28 of 30, 17 of 20 in control logic), and its shift budgets count from the mean
+register arrival. DRC passes on the windows the deck ran on, and LVS traces the GDS's
+metal to the cells' pins, since ASAP7 has no LVS deck.
 
-The top went through placement, its clock tree and global route, with no overflow on a
-19.9 um strip, on the lane's early views from its clock-tree database. Its detailed route
-ended with 207 violations, nearly all shorts at the lanes' east edges. It has not reached
-its final stage: the routed lane's abstract obstructs M1 to M6 from 0.031 um of the
-lane's edges, the early one from 0.247 um, and the final stage stops on that difference, so
-the top must be placed again on the routed lane's views. The top therefore has no GDS,
-sign-off run, flat timing or scan shift of its own yet. Every open item stands in
-signoff/pending.
+The top (run record Top on the routed lane views) was placed again on the routed lane's
+views, whose abstract now covers the lane's whole outline (design review P4). Its detailed
+route ended with no violation, and it has a final database, GDS and a full sign-off run.
+That run ended SIGNOFF FAIL, mostly on pending rows from the first full pass with nothing
+left under them, and on crossings and structure entries that its configuration lacked;
+both are mended and pass with `--only`. Open at the top: setup (-79.3 ps at SS) and hold
+(-39.0 ps at FF), hold and removal in shift, the unbuffered test_mode net, clock slew and
+the scan entry's port skew, the SDC budgets of scan_in and of the shift ports, one short of
+a supply rail against lane 0's abstract, the gate-level runs (a lane assertion fires at the
+first clock edge from a random start), IR drop at the M9 pin shapes (the bump plan puts VDD
+pads over VSS straps), hold buffers (11.60%), clock insertion and skew (design review P2)
+and utilization. Every open item stands in signoff/pending.
 
 ### RTL freeze
 
@@ -66,26 +68,27 @@ puts the top's starting utilization at about 30%, below the 52% target (design r
 | Bench runs pass (sign-off `bench`) | 11 of 11 at the top (commit 67fd147), 5 of 5 at the lane | sign-off bench; lane: first full pass |
 | Bench runs under 40 s together | 34 to 39 s in signoff runs with other work on the machine; 43 and 47 s in two clean-clone CI runs beside an 8-thread route | sign-off bench, commit 67fd147 (run record Function runs) |
 | Coverage, 90% of lines and branches | top 99.8% and 100% (commit 67fd147), lane 100% and 100% | sign-off coverage; lane: first full pass |
-| Mutants caught, 26 of 30 and 14 of 20 in control (85% and 70%) | top 29 of 30 and 19 of 20 (commit 67fd147); the lane's own draw 25 of 30 (83.3%, open) | sign-off mutants; lane: first full pass |
+| Mutants caught, 26 of 30 and 14 of 20 in control (85% and 70%) | top 29 of 30 and 19 of 20; the lane's own draw 28 of 30 and 17 of 20 | top: top on the routed lane views; lane: commit 3072b14 |
 | Gate-level simulation (sign-off `gatesim`) | lane: all runs pass on the synthesized and final netlists, once the bench's resets fall at 0.1 ns; before, seed 1 of 3 failed at the first clock edge | `signoff --only gatesim` on the lane, commit a8fa92b; first full pass |
 | Placed cells, about 223,000 | 562,917 (eight lanes of 66,947 and a top of 27,341), before clock trees | first full pass |
 | Lane outline, about 3.5:1 | 260.9 x 67.5 um, 3.87:1, 10.5 um channels | first full pass |
 | Lane starting utilization, 58% | 58.2% of netlist cells at the start, 65.1% with the flow's cells (final) | own script, first full pass |
-| Top starting utilization, 52% of its free area (the strip) | about 30%: the strip is 19.9 um for its wiring (open) | first full pass |
+| Top starting utilization, 52% of its free area (the strip) | 26.4% of the strip with netlist cells, 34.7% with the flow's: the strip is 19.9 um for its wiring (open) | own script, top on the routed lane views |
 | Scan chains, at most 500 flops | 24 lane chains of at most 495, 12 top chains | first full pass |
-| Scan shift through every chain | lane: 24 of 24 chains shift on the final netlist; top: not run | own script, first full pass |
-| SLVT, at most 35% of cells | lane 20.9% (final), top 9.5% (placed) | own script and top placement, first full pass |
-| Lane setup and hold, SS, TT and FF, both modes | setup met; hold at FF func -1.0 ps on 2 endpoints; shift hold -247 ps at SS from inputs whose budgets count from the pin (open) | lane sign-off run, first full pass |
+| Scan shift through every chain | lane: 24 of 24 chains shift on the final netlist; top: see the run record | own script, first full pass and top on the routed lane views |
+| SLVT, at most 35% of cells | lane 20.9%, top 8.9%, lanes and top together 20.3% (final) | own script, first full pass and top on the routed lane views |
+| Lane setup and hold, SS, TT and FF, both modes | setup met; hold at FF -1.0 ps on 2 scan inputs in both modes (open); shift hold from the inputs met | lane sign-off run, commit 3072b14 |
 | Lane clock tree, skew 80 ps at SS | insertion 376.1 ps from the lane pin, skew 81.3 ps (open) | own script, first full pass |
-| Hold buffers, under 8% of a lane's and 10% of the top's standard-cell area | lane 4.08% (final); top 12.43% at global route (open) | own script and top global route, first full pass |
+| Hold buffers, under 8% of a lane's and 10% of the top's standard-cell area | lane 4.08%; top 11.60% (open) | own script, first full pass and top on the routed lane views |
 | Lane routing and DRC | detailed route 1 violation (M4 pin spacing at clk_dsp); signoff's routing and DRC pass | first full pass |
 | Lane IR drop, at most 1% | passes (static, supplies on the lane's M6 pins) | lane sign-off run, first full pass |
 | Lane power | 29.9 mW on the workload | lane sign-off run, first full pass |
-| clk_dsp at most 595 ps to any lane flop, 100 ps skew across lanes and top; clk_otn at most 350 ps | lane pins at 417 to 482 ps plus about 376 ps in the lane; top registers at a mean of 887 ps with 556 ps of skew; clk_otn 323 to 622 ps (open) | top global route, first full pass |
-| Top routing, DRC, GDS, IR drop, sign-off | detailed route on the early lane views: 207 violations; no final stage, GDS or sign-off run (open) | first full pass |
-| Lane sign-off run | SIGNOFF FAIL on the first run, whose failures were stale pending rows and the open items mutants, gatesim, slack, electrical and sdc; the second run, with those rows removed, ended SIGNOFF OPEN (22 passed; open: mutants, gatesim, slack, electrical, sdc), before the bench's reset was corrected; gatesim has passed since (commit a8fa92b) | first full pass |
+| clk_dsp at most 595 ps to any lane flop, 80 ps skew within the top, 100 ps across lanes and top; clk_otn at most 350 ps | clk_dsp 740.1 ps, skew 186.1 ps in the top and 312.7 ps across; clk_otn 483.2 ps, skew 126.7 ps (open, design review P2) | own script, top on the routed lane views |
+| Top routing, GDS, sign-off | detailed route 0 violations; GDS written; sign-off run SIGNOFF FAIL on stale pending rows and missing crossing entries, with slack, electrical, clocks, sdc, routing (one rail short), gatesim and ir open | top on the routed lane views |
+| Lane sign-off run | SIGNOFF OPEN: 23 passed; open slack (1.0 ps), electrical, sdc | commit 3072b14 |
 
-Figures in the table come from commit d34800b unless a row names another. The top's bench,
+Figures in the table come from commit d34800b unless a row names another. The run Top on
+the routed lane views used the flow inputs of commit 2d4bda3 and the lane of d34800b. The top's bench,
 coverage and mutant figures of commit 67fd147 came out the same on commit a8fa92b, with the
 corrected bench (106.18 and 136.05 Gb/s, 99.8% and 100%, 29 of 30 and 19 of 20). The runs
 table in runs/ lists every run with its commit.
@@ -110,8 +113,10 @@ timing of the top with its lanes, and a scan shift through every chain. It runs 
 and stays outside CI.
 
 Other targets: each stage of each level (`make synth-lane` through `make gds-lane`,
-`make early-views-lane` for the views from the lane's clock-tree database that the top is
-built on, and `make views-lane` for the routed lane's, and `make synth-top` through `make gds-top`), `make check-floorplan-lane`
+`make views-lane` for the routed lane's views, which the top is built on, and
+`make early-views-lane` for views from the lane's clock-tree database, on which
+`make LANE_VIEWS=early` builds the top up to its detailed route while the lane is routed,
+and `make synth-top` through `make gds-top`), `make check-floorplan-lane`
 and `make check-floorplan-top`, `make own-lane`, `make own-top`, `make own-bad`,
 `make fourstate`, `make model-test`, and `make model`, which runs the Murphi models (outside
 CI, about two minutes). Stages rerun when the content of their inputs changes.
