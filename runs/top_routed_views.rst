@@ -164,8 +164,9 @@ the grid must be made one in flow/pdn_ddm_top.tcl.
      - one short: the top's VSS rail along lane 0's south edge overlaps the lane's abstract
        by 9 nm
    * - gatesim
-     - every run stops at the first clk_dsp edge on an assertion in a lane's packer, whose
-       lane_rst_n is an unreset copy of rst_n and starts at random
+     - every run of both netlists stops at the first clk_dsp edge (1 ns) on an assertion in
+       lane 4's packer; the lanes run as RTL there, and the RTL top from a random start
+       passes, so the cause lies in the gate-level top's first nanosecond (not yet found)
    * - ir
      - 12.39% on VDD and 4.20% on VSS with the supplies at the M9 pin shapes alone; the bump
        plan puts VDD pads over VSS straps
@@ -226,5 +227,5 @@ Open
   and the sign-off configuration with the hold delay in the lane, and a free track beside
   clk_dsp. The top's test_mode net needs the same.
 - The clk_dsp spine to the lane pins, balanced, and the top's register tree (P2).
-- The lanes' assertions from the first reset on, so that a random start does not fire them.
+- The gate-level runs' stop at the first clock edge, traced to its cause.
 - Hold and setup at the top by an ECO on the routed database.

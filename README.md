@@ -40,7 +40,7 @@ both are mended and pass with `--only`. Open at the top: setup (-79.3 ps at SS) 
 (-39.0 ps at FF), hold and removal in shift, the unbuffered test_mode net, clock slew and
 the scan entry's port skew, the SDC budgets of scan_in and of the shift ports, one short of
 a supply rail against lane 0's abstract, the gate-level runs (a lane assertion fires at the
-first clock edge from a random start), IR drop at the M9 pin shapes (the bump plan puts VDD
+first clock edge, cause not yet found), IR drop at the M9 pin shapes (the bump plan puts VDD
 pads over VSS straps), hold buffers (11.60%), clock insertion and skew (design review P2)
 and utilization. Every open item stands in signoff/pending.
 
