@@ -212,6 +212,10 @@ Own scripts
 The first pass of these scripts stopped on two inputs they had not met before: the unread
 address bits, which have no wires and so no parasitics, and the lane's sts_marker_miss, which
 the top leaves open. Both are now passed over, and each script still fails on its bad input.
+The top's scan shift simulation did not finish: Verilator's build of the top with its eight
+lane netlists, about 640,000 cells, ran past the script's limit of 3600 s, and the check
+failed on the time-out.
+
 Flat timing finds a setup miss of 663 ps into the first stage of the status synchronizer,
 which the top alone, with the lanes as Liberty, does not show; that path was not traced in
 this run. It also finds the SRAM write clocks 254 ps behind the lane flops that launch into

@@ -75,7 +75,7 @@ puts the top's starting utilization at about 30%, below the 52% target (design r
 | Lane starting utilization, 58% | 58.2% of netlist cells at the start, 65.1% with the flow's cells (final) | own script, first full pass |
 | Top starting utilization, 52% of its free area (the strip) | 26.4% of the strip with netlist cells, 34.7% with the flow's: the strip is 19.9 um for its wiring (open) | own script, top on the routed lane views |
 | Scan chains, at most 500 flops | 24 lane chains of at most 495, 12 top chains | first full pass |
-| Scan shift through every chain | lane: 24 of 24 chains shift on the final netlist; top: see the run record | own script, first full pass and top on the routed lane views |
+| Scan shift through every chain | lane: 24 of 24 chains shift on the final netlist; top: not finished, its simulator build ran past 3600 s (open) | own script, first full pass and top on the routed lane views |
 | SLVT, at most 35% of cells | lane 20.9%, top 8.9%, lanes and top together 20.3% (final) | own script, first full pass and top on the routed lane views |
 | Lane setup and hold, SS, TT and FF, both modes | setup met; hold at FF -1.0 ps on 2 scan inputs in both modes (open); shift hold from the inputs met | lane sign-off run, commit 3072b14 |
 | Lane clock tree, skew 80 ps at SS | insertion 376.1 ps from the lane pin, skew 81.3 ps (open) | own script, first full pass |
