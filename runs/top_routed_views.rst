@@ -135,7 +135,10 @@ failures were pending rows from the first full pass under which nothing failed a
 antenna, rebuilt), and two checks needed entries that the top's configuration lacked:
 1,205 crossings, and 204 scan lockup latches and the two unread address bits. Those entries
 were added, and ``--only structure,crossings`` then passed both checks but for their stale
-rows. IR drop took the supplies at the M9 pin shapes alone. Feed points at the bump sites
+rows. A second full run with the mended configuration, SDC and pending list was stopped before its
+DRC, to leave the machine to the first run's: lock, size, design, structure, equiv,
+placement, crossings, grid, bench, parasitics, corners, coverage and power passed in it,
+and electrical and slack were open. IR drop took the supplies at the M9 pin shapes alone. Feed points at the bump sites
 that the grid stage lists were tried and refused: each VDD pad, at an odd multiple of 25 um,
 lies over a VSS strap, since the grid puts its first M9 strap on VSS, so the bump plan and
 the grid must be made one in flow/pdn_ddm_top.tcl.
