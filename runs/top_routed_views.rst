@@ -129,7 +129,8 @@ at FF.
 Sign-off
 --------
 
-``signoff run signoff/ddm_top.toml --record`` ran every check. It ended SIGNOFF FAIL: most
+``signoff run signoff/ddm_top.toml --record`` ran every check in 2 h 7 min at 10 cores,
+most of it DRC. It ended SIGNOFF FAIL: most
 failures were pending rows from the first full pass under which nothing failed any more
 (equiv, placement, parasitics, corners, grid, macros, power, exceptions, constrained,
 antenna, rebuilt), and two checks needed entries that the top's configuration lacked:
@@ -149,7 +150,7 @@ the grid must be made one in flow/pdn_ddm_top.tcl.
    * - Check
      - Result
    * - lock, size, design, bench, coverage, mutants, equiv, placement, grid, parasitics,
-       corners, macros, power, exceptions, constrained
+       corners, macros, exceptions, constrained, goals
      - pass
    * - slack
      - setup -79.3 ps at SS (reset synchronizer to the lanes' rst_n); hold -39.0 ps at FF
@@ -173,8 +174,14 @@ the grid must be made one in flow/pdn_ddm_top.tcl.
    * - ir
      - 12.39% on VDD and 4.20% on VSS with the supplies at the M9 pin shapes alone; the bump
        plan puts VDD pads over VSS straps
-   * - drc, lvs, rtl
-     - see below
+   * - drc
+     - pass on the 384 of the die's 1,920 windows that the deck ran on, in 2 h 2 min; 279,433
+       markers lie in 18 rules that stock blocks break too, which sign-off does not judge
+   * - lvs, rtl
+     - pass; LVS traces the GDS's metal and vias to the cells' pins (ASAP7 has no LVS deck),
+       and 17 of 18,766 compare points of rtl rest on random cycles
+   * - power
+     - 343.8 mW on the workload, each lane counted with its own run's 29.9 mW
 
 The shift SDC timed the functional ports against clk_test at the pin, where the limits count
 from the mean register arrival, and the sdc check failed on them. They now count from the

@@ -33,7 +33,9 @@ metal to the cells' pins, since ASAP7 has no LVS deck.
 
 The top (run record Top on the routed lane views) was placed again on the routed lane's
 views, whose abstract now covers the lane's whole outline (design review P4). Its detailed
-route ended with no violation, and it has a final database, GDS and a full sign-off run.
+route ended with no violation, and it has a final database, GDS and a full sign-off run,
+whose DRC passes on the 384 windows the deck ran on and whose LVS trace, equivalence and RTL
+comparison pass.
 That run ended SIGNOFF FAIL, mostly on pending rows from the first full pass with nothing
 left under them, and on crossings and structure entries that its configuration lacked;
 both are mended and pass with `--only`. Open at the top: setup (-79.3 ps at SS) and hold
