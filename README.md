@@ -67,7 +67,7 @@ puts the top's starting utilization at about 30%, below the 52% target (design r
 |---|---|---|
 | OTUC throughput at line rate, at least 105.26 Gb/s | 106.18 Gb/s | bench `test=workload`, commit 67fd147; the lane's sign-off run, first full pass |
 | Capacity over a full-rate burst, at least 136 Gb/s | 136.05 Gb/s | bench `test=capacity`, commit 67fd147 |
-| Bench runs pass (sign-off `bench`) | 11 of 11 at the top (commit 67fd147), 5 of 5 at the lane | sign-off bench; lane: first full pass |
+| Bench runs pass (sign-off `bench`) | every run at both levels: 17 of 17 items at the top, 8 of 8 at the lane, whose five runs now include reset_hold, carry and comp_err | top on the routed lane views; lane: commit 3072b14 |
 | Bench runs under 40 s together | 34 to 39 s in signoff runs with other work on the machine; 43 and 47 s in two clean-clone CI runs beside an 8-thread route | sign-off bench, commit 67fd147 (run record Function runs) |
 | Coverage, 90% of lines and branches | top 99.8% and 100% (commit 67fd147), lane 100% and 100% | sign-off coverage; lane: first full pass |
 | Mutants caught, 26 of 30 and 14 of 20 in control (85% and 70%) | top 29 of 30 and 19 of 20; the lane's own draw 28 of 30 and 17 of 20 | top: top on the routed lane views; lane: commit 3072b14 |
