@@ -40,7 +40,62 @@ if {$source eq "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# Input checks with the block's on-chip variation.
+# write_timing_model leaves the derates out (a view written with the SDC's derates and one written without
+# them were equal byte for byte), and the top derates only the view's delay arcs, never its checks. So the
+# top read the rx inputs' setup 54 ps and hold 30 ps better than flat timing, by 5% of each input's internal
+# data delay and clock latency. Each input's setup and hold constraint takes the difference between its
+# slack with and without the derates, for each data edge.
+proc input_slacks {} {
+  set slacks [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    dict set slacks [get_full_name $port] [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      get_property $port $property
+    }]
+  }
+  return $slacks
+}
+set derated [input_slacks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set plain [input_slacks]
+set lib $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+set channel [open $lib]
+set lines [split [read $channel] "\n"]
+close $channel
+set written {}
+set port ""
+set check ""
+set corrected 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {^\s*timing_type : } $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+    if {![dict exists $derated $port]} { error "views: $port has a $check check but is not an input" }
+    set index [expr {($check eq "setup" ? 0 : 2) + ($edge eq "rise" ? 0 : 1)}]
+    set with [lindex [dict get $derated $port] $index]
+    set without [lindex [dict get $plain $port] $index]
+    if {![string is double -strict $with] || ![string is double -strict $without] || abs($with) > 1e6} {
+      error "views: $port has a $check check but no $edge slack ($with, $without)"
+    }
+    set shift [expr {$without - $with}]
+    if {$shift < 0} { error "views: the derates made $port's $check slack better by [expr {-$shift}] ps" }
+    set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+    incr corrected
+  }
+  lappend written $line
+}
+if {$corrected == 0} { error "views: no input check in $lib" }
+set channel [open $lib w]
+puts -nonewline $channel [join $written "\n"]
+close $channel
+puts "views: $corrected input constraints of $lib take the block's derates"
 # The abstract's obstructions cover each occupied layer over the block's whole outline. write_abstract_lef
 # bounds them by the shapes, so a routed block's reach its core margin and an early one's do not, and the
 # top would be placed on one abstract and finished on another.
