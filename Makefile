@@ -119,7 +119,7 @@ LATE_SCRIPTS = $(LATE_COMMON) $(call all_corner_libs,$*)
 
 # The top's tree stage also reads the SRAM clock scripts
 CTS_SCRIPTS_ddm_top := flow/sram_clocks.tcl flow/clock_spine.tcl
-CTS_INPUTS = flow/cts.tcl $(CTS_SCRIPTS_$*) $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
+CTS_INPUTS = flow/cts.tcl flow/rx_delay.tcl $(CTS_SCRIPTS_$*) $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
 $(BUILD)/%/4_cts.key: FORCE $(BUILD)/%/3_place.odb $$(call all_corner_libs,$$*)
 	$(call write_key,$(CTS_INPUTS),$(call level_env,$*) $(call corner_env,$(MACRO_LIBS_$*)))
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.key
@@ -285,3 +285,4 @@ ci-lane: place-lane check-floorplan-bad
 
 include ci.mk
 include model/model.mk
+include handoff.mk

@@ -22,19 +22,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_dsp]
 set_load 10 [all_outputs]
 
-# Lane inputs from the FEC decoder, timed against the lane's own clock pin.
-# At the top pin the budgets are 765 ps (setup) and 120 ps (hold) against the clock there. The top adds its
-# input buffer and the short feed to the lane's west edge, for which we keep 40 ps, and its clock reaches
-# the lane pin later than its own pin: at least 300 ps at SS (the top's tree, design review P2), which
-# leaves 765 + 40 - 300 = 505 ps against the lane pin. The hold delay goes in the lane next to its input
-# pins, as the specification (Budgets) plans, for the lane's own latency and 180 ps of the top's, which
-# reaches the lane pin 230 to 280 ps after the top's pin at FF: 120 - 180 = -60 ps. The top adds the
-# rest, up to 100 ps at FF. The lane cannot take all of it: a delay line's slow-to-fast ratio is about
-# 2.6 against the tree's 1.4. With -170 ps the line that met hold at FF missed setup at SS by 3.7 ps, and
-# with -100 ps by 21.7 ps.
+# Lane inputs from the FEC decoder, timed against the lane's own clock pin (specification, Budgets).
+# At the top pin the budgets are 765 ps (setup) and 120 ps (hold) against the clock there. The top feeds each
+# input through at most 60 ps at SS and at least 15 ps at FF, and brings the clock to the lane pin at least
+# 195 ps after its own pin at SS and at most 235 ps after it at FF, all with their derates. That leaves
+# 765 + 60 - 195 = 630 ps and 120 + 15 - 235 = -100 ps against the lane pin. The hold delay is all in the
+# lane, in a delay line beside the input pins (flow/rx_delay.tcl).
 set rx_ports [get_ports {rx_amp[*] rx_sign[*] rx_valid}]
-set_input_delay -clock clk_dsp -max 505 $rx_ports
-set_input_delay -clock clk_dsp -min -60 $rx_ports
+set_input_delay -clock clk_dsp -max 630 $rx_ports
+set_input_delay -clock clk_dsp -min -100 $rx_ports
 
 # Top-side clk_dsp registers.
 # The top balances its clk_dsp flops to the lane's mean register arrival, so these budgets count from it.

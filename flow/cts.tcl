@@ -12,7 +12,12 @@ set_dont_use $dont_use
 # The platform's clock wire (51 ohm/um) is about M4. The tree is built against the layer it will mostly use.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Tree
+# Tree.
+# Clock pins are held below the sign-off limit (60 ps at TT) by a target at SS, the slowest corner loaded,
+# since the tree's slew grows on the routed wires.
+if {[info exists clock_slew_target]} {
+  set_max_transition -clock_path $clock_slew_target [all_clocks]
+}
 repair_clock_inverters
 if {$design eq "ddm_top"} {
   source flow/sram_clocks.tcl
@@ -35,6 +40,14 @@ estimate_parasitics -placement
 set summary [open $out/cts_summary.rpt w]
 puts $summary "$design clock tree, before repair"
 report_slack $summary
+
+# The rx inputs' delay lines, before any repair times them
+if {[info exists rx_delay_ports]} {
+  source flow/rx_delay.tcl
+  insert_rx_delay [get_ports $rx_delay_ports] $rx_delay_cell $rx_delay_stage $rx_delay_hold_target \
+    $rx_delay_stages $rx_delay_driver
+  estimate_parasitics -placement
+}
 
 # Setup, then hold with both corners loaded
 repair_timing -setup -setup_margin $setup_margin -verbose

@@ -19,6 +19,11 @@ set chain_groups {clk_dsp 0 all}
 set max_chain_length 500
 
 # Placement
+# Electrical repair aims below the Liberty limits (320 ps of slew at SS, which sign-off also takes), since
+# the routed wires come out longer than the estimates: the third full pass left pins up to 336 ps in the lane
+# and 399 ps in the top with repair aimed at the limit itself.
+set slew_margin 20
+set cap_margin 10
 set place_timing_driven 0
 # The first two detailed routes stalled on pin access in their first pass (30,177 and about 15,000
 # violations). The placer now spreads the cells close to the lane's utilization, where 0.68 let them

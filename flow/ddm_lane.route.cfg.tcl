@@ -7,14 +7,29 @@ set clock_wire_layer M5
 set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_tree_arguments {}
+# Sign-off allows 60 ps at clock pins at TT, where slew is about 0.8 of SS. The third full pass, built to the
+# Liberty limit, left 2 pins at 103.6 ps at TT at the end of long leaf wires.
+set clock_slew_target 50
 set setup_margin 0
 # Hold inside the lane reads 4 to 6 ps better alone than in the top's flat timing, and sign-off missed
 # hold by 1.0 ps at FF with a margin of 10
 set hold_margin 15
-# The rx inputs need about 400 ps of hold delay at FF. In BUFx2 that took 31 cells an input, and the tree
-# stage added 8,199 hold buffers; the platform's hold cells give more delay a cell.
+# Hold cells give more delay a cell than buffers. On the rx inputs BUFx2 took 31 cells an input, and the tree
+# stage added 8,199 hold buffers.
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 20
+# The rx inputs' delay lines (flow/rx_delay.tcl). Against the rx budgets of the functional SDC, a line of N
+# stages meets hold at FF by 12.9 N - 342 ps and setup at SS by 744 - 25.5 N ps, from each stage's derated
+# delay at FF and SS and the third full pass's clock arrival at the rx flops (specification, Budgets). Each
+# input gets the stages its own hold slack at SS and FF asks for, with each stage's early delay there, up to
+# 30, just over the hold margin, so that the hold repair leaves the lines alone. With 10 ps over the margin
+# every input took 30 stages and setup missed by 26.9 ps at the tree stage.
+set rx_delay_ports {rx_amp[*] rx_sign[*] rx_valid}
+set rx_delay_cell BUFx4_ASAP7_75t_SL
+set rx_delay_driver BUFx6f_ASAP7_75t_SL
+set rx_delay_stage {ss 20.1 ff 12.9}
+set rx_delay_hold_target 16
+set rx_delay_stages 30
 
 # Routing
 # The platform's clock layers start at M4, above the pins

@@ -60,6 +60,11 @@ proc endpoint_slack {pin corner delay} {
 # on 87 before), the hold step swapped 157 cells with the clock buffers on the paths and left hold at
 # -22.6 ps on 130 endpoints; without them it swapped 68 and left setup at -21.6 ps on 54 and hold at -11.7 ps
 # on 61.
+# The rx inputs' delay lines keep their flavor too: their SS-to-FF ratio is what opens the rx window
+# (flow/rx_delay.tcl), and they are marked do-not-touch.
+proc kept {inst} {
+  return [expr {[drives_clock $inst] || [[sta::sta_to_db_inst $inst] isDoNotTouch]}]
+}
 proc drives_clock {inst} {
   foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
@@ -80,7 +85,7 @@ proc swap_paths {corner delay target direction other_corner other_delay other_ta
     # Hold cells first, since they carry the longest delays
     foreach pin [[$end path] pins] {
       set inst [$pin instance]
-      if {$inst eq "NULL" || [get_property $pin direction] ne "output" || [drives_clock $inst]} continue
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output" || [kept $inst]} continue
       if {[string match HB* [get_property $inst ref_name]]} {
         set cells [linsert $cells 0 $inst]
       } else {
@@ -143,7 +148,7 @@ proc swap_slew {margin hold_target} {
         set driver $candidate
       }
     }
-    if {$driver eq "" || [drives_clock [$driver instance]]} continue
+    if {$driver eq "" || [kept [$driver instance]]} continue
     dict set drivers [get_full_name [$driver instance]] [$driver instance]
   }
   dict for {name inst} $drivers {

@@ -40,7 +40,7 @@ report_slack $summary
 
 # Repair on global-route parasitics, then route again.
 # A second full route took 5 minutes on the lane, where the incremental one took 12.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement {*}$legalize_arguments

@@ -27,7 +27,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # 26.7 ns in the top). The cases are lifted for the repair, so both nets get buffer trees like any other.
 set held_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $held_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 $held_ports
 
 # Legalization

@@ -12,8 +12,8 @@ set sdc [setting SDC constraints/${design}_$mode.sdc]
 set macro_libs [expr {$design eq "ddm_top" ? "$platform/lib/NLDM/fakeregfile_128x64.lib build/ddm_lane/ddm_lane_CORNER.lib" : ""}]
 set macro_libs [string map [list CORNER $corner] [setting MACRO_LIBS $macro_libs]]
 
-# repair_timing -hold names its buffers hold1, hold2 and so on
-set hold_pattern {^hold\d+$}
+# repair_timing -hold names its buffers hold1, hold2 and so on, and the rx inputs' delay lines rx_delay1 on
+set hold_pattern {^(hold|rx_delay)\d+$}
 set limit [expr {$design eq "ddm_top" ? 10.0 : 8.0}]
 
 proc cannot_run {message} {

@@ -19,13 +19,12 @@ sdc = ["constraints/ddm_lane_shift.sdc"]
 # Lane budgets, derived from the top's (specification, Budgets). The lane's east-edge ports face
 # flops in the top's strip a few microns away, so they get the share of the period that the
 # top leaves after its own clock-to-output and wire.
-# rx_* is timed against the lane's clock pin, with the top's latency to that pin taken out of the top's
-# budgets (765 ps and 120 ps at the top pin): at least 300 ps of it at SS, and 180 ps at FF for the hold
-# delay that the lane builds.
+# rx_* is timed against the lane's clock pin, with the top's feed and its latency to that pin taken out of
+# the top's budgets (765 ps and 120 ps at the top pin): the rx window in the specification's Budgets.
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [-0.060, 0.505]
+input_ns = [-0.100, 0.630]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
