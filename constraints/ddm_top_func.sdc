@@ -72,12 +72,17 @@ set_false_path -hold -from $reset_ports
 
 # Clock domain crossings.
 # Every path between two clocks runs into a two-flop synchronizer or into a register that takes held data
-# qualified by a synchronized handshake, so it keeps a bound of one period of its source clock and no hold check.
+# qualified by a synchronized handshake, so it has no hold check. Its delay is bound by the smaller of the
+# two periods. A Gray pointer needs that, so that no bit lands a capture cycle after the others. Held data
+# (the applied configuration, the CLEAR bit and the deskew start addresses into their receivers, the counter
+# snapshots into clk_apb) needs less than its request's synchronizer, which takes at least one period of the
+# receiving clock after the request arrives. The clk_test paths are the scan entry flops' into the chain heads.
 set periods {clk_dsp 1176 clk_otn 1428 clk_apb 10000 clk_test 10000}
-dict for {source period} $periods {
-  dict for {target unused} $periods {
+dict for {source source_period} $periods {
+  dict for {target target_period} $periods {
     if {$source eq $target} continue
-    set_max_delay -ignore_clock_latency $period -from [get_clocks $source] -to [get_clocks $target]
+    set_max_delay -ignore_clock_latency [expr {min($source_period, $target_period)}] \
+      -from [get_clocks $source] -to [get_clocks $target]
     set_false_path -hold -from [get_clocks $source] -to [get_clocks $target]
   }
 }

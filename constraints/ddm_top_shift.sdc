@@ -38,3 +38,10 @@ set_input_delay {*}$register_clock -max 5000 $functional_inputs
 set_input_delay {*}$register_clock -min 0 $functional_inputs
 set_output_delay {*}$register_clock -max 5000 $functional_outputs
 set_output_delay {*}$register_clock -min 0 $functional_outputs
+
+# Synchronizer first stages.
+# In shift every tree runs on clk_test, so the paths between the functional domains get hold checks. A first
+# stage is off the chains, and it reaches only the D inputs of scan flops, which scan_en deselects in shift,
+# so nothing it captures in shift reaches another register. Hold into it is cut, and the 10 ns setup check
+# stays as the bound. The own check first_stages holds the netlist to that structure.
+set_false_path -hold -to [get_cells *meta_reg*]

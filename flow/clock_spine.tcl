@@ -155,69 +155,167 @@ proc balance_register_tree {lane_latency maximum} {
   return $added
 }
 
-# The clk_dsp trunk from the west pin crosses the lane column in the channel between lanes 3 and 4.
-# Without buffers of its own it reached the tree stage as one wire of about 266 um to the clock
-# multiplexer, estimated at 200 ps at SS where the routed wire took 44 ps, and that estimate set the hold
-# repair of the rx inputs at the tree stage. A buffer on each island of rows in the channel (floorplan)
-# splits it.
-proc buffer_dsp_trunk {} {
+# The clk_test branches into the clock multiplexers (design review P2).
+# In shift every tree hangs on clk_test. Left on clk_test's net, the multiplexers' test inputs were balanced
+# by the tree builder against the scan entry registers with a chain of 20 delay buffers, which made every
+# tree late of the entry registers, while the chain that delays the top's clk_dsp registers put that tree
+# about 268 ps after clk_otn's at SS. The test inputs leave the net before the tree, together with the
+# buffers that electrical repair put on the way to them, so that the entry registers' tree starts at the
+# pin in the south band. Afterwards a trunk of buffers runs from the pin to the multiplexers at mid-height,
+# and each test input hangs on it behind buffers that bring its tree's mean register arrival in shift to
+# the latest tree's.
+set ::test_branch_muxes {dsp otn apb}
+proc detach_test_branches {} {
   set block [ord::get_db_block]
-  # Island centres, west to east
-  set islands {}
-  foreach row [$block getRows] {
-    if {![regexp {_trunk(\d+)$} [$row getName] -> island]} continue
-    set box [$row getBBox]
-    dict lappend islands $island [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  foreach tree $::test_branch_muxes {
+    set mux [$block findInst u_${tree}_clock_mux/mux]
+    if {$mux eq "NULL"} { error "clock spine: no u_${tree}_clock_mux/mux" }
+    [$mux findITerm B1] disconnect
   }
-  if {![dict size $islands]} { error "clock spine: no trunk island rows" }
-  set centres {}
-  dict for {island boxes} $islands {
-    set x0 [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]]
-    set x1 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 1}]]
-    set y0 [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 2}]]
-    set y1 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]
-    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-  }
-  set centres [lsort -integer -index 0 $centres]
-
-  # The longest net on the way from the clk_dsp pin to the multiplexer
-  set net [[$block findBTerm clk_dsp] getNet]
-  set longest ""
-  set length 0
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
+  # Buffers between the pin and the entry registers
+  set port_net [[$block findBTerm clk_test] getNet]
+  set net $port_net
+  set buffers {}
+  while 1 {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} { error "clock spine: trunk net [$net getName] has [llength $loads] loads" }
-    set load [lindex $loads 0]
-    set load_box [$load getBBox]
-    if {$driver eq "NULL"} {
-      set source_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
-    } else {
-      set source_box [$driver getBBox]
-    }
-    set distance [expr {abs([$load_box xMin] - [$source_box xMin])}]
-    if {$distance > $length} {
-      set length $distance
-      set longest [list $net $load]
-    }
-    set inst [$load getInst]
-    if {[$inst getName] eq "u_dsp_clock_mux/mux"} break
-    if {![string match BUF* [[$inst getMaster] getName]]} { error "clock spine: trunk reaches [$inst getName]" }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers [$inst getName]
     set net [[$inst findITerm Y] getNet]
   }
-  lassign $longest net load
-  puts [format "clock spine: trunk net %s, %.1f um to %s/%s" [$net getName] [ord::dbu_to_microns $length] \
-    [[$load getInst] getName] [[$load getMTerm] getName]]
-  # From the island nearest the load back towards the driver, each buffer driving the one after it
-  foreach centre [lreverse $centres] {
-    lassign $centre x y
-    set buffer [insert_buffer -buffer_cell $::spine_buffer -net [get_nets [$net getName]] \
-      -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name dsp_trunk_buf \
-      -net_name dsp_trunk_net]
-    set buffer [sta::sta_to_db_inst $buffer]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    set load [$buffer findITerm A]
-    puts [format "clock spine: %s at (%.1f, %.1f)" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if {[llength $buffers]} { remove_buffers {*}$buffers }
+  set ::test_branch_net [[$block findBTerm clk_test] getNet]
+  puts "clock spine: test inputs of [llength $::test_branch_muxes] clock multiplexers and [llength $buffers]\
+    buffers taken off clk_test"
+}
+
+# Mean late arrival at SS of a tree's registers, counted from its multiplexer's output, with the lanes'
+# registers at their pins' arrival plus the lanes' latency
+proc tree_latency {tree lane_latency} {
+  set mux_output [get_pins u_${tree}_clock_mux/mux/Y]
+  set output_arrival [get_property $mux_output arrival_max_rise]
+  set input_arrival [get_property [get_pins u_${tree}_clock_mux/mux/A1] arrival_max_rise]
+  set registers {}
+  set clock [expr {$tree eq "dsp" ? "clk_dsp" : "clk_$tree"}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] eq "ddm_lane"} continue
+    lappend registers $pin
   }
+  set sum [expr {[mean_arrival $registers] * [llength $registers]}]
+  set count [llength $registers]
+  if {$tree eq "dsp"} {
+    set lanes [lmap iterm $::lane_clock_pins { get_pins [[$iterm getInst] getName]/clk_dsp }]
+    set sum [expr {$sum + ([mean_arrival $lanes] + $lane_latency) * 8 * [llength $lanes]}]
+    set count [expr {$count + 8 * [llength $lanes]}]
+  }
+  return [list [expr {$sum / $count - $output_arrival}] [expr {$output_arrival - $input_arrival}]]
+}
+
+# Shift arrival at SS of a tree's registers: clk_test at the multiplexer's test input, the multiplexer and
+# the tree behind it
+proc shift_arrival {tree latency} {
+  lassign $latency tree_delay mux_delay
+  return [expr {[get_property [get_pins u_${tree}_clock_mux/mux/B1] arrival_max_rise] + $mux_delay + $tree_delay}]
+}
+
+proc attach_test_branches {lane_latency buffer trunk_buffer trunk_step maximum} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latency [dict create]
+  foreach tree $::test_branch_muxes {
+    dict set latency $tree [tree_latency $tree $lane_latency]
+    puts [format "clock spine: %s registers %.1f ps after their multiplexer at SS" $tree [lindex [dict get $latency $tree] 0]]
+  }
+
+  # Trunk from the pin to the multiplexers, with a buffer at their centre and repeaters every trunk_step
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach tree $::test_branch_muxes {
+    set mux [$block findInst u_${tree}_clock_mux/mux]
+    [$mux findITerm B1] connect $::test_branch_net
+    lassign [$mux getLocation] x y
+    lappend xs [ord::dbu_to_microns $x]
+    lappend ys [ord::dbu_to_microns $y]
+    lappend pins [get_pins u_${tree}_clock_mux/mux/B1]
+  }
+  estimate_parasitics -placement
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set pin_box [[lindex [[$block findBTerm clk_test] getBPins] 0] getBBox]
+  set pin_y [ord::dbu_to_microns [$pin_box yMax]]
+  set load $pins
+  set trunk 0
+  for {set at $y} {$at > $pin_y + $trunk_step / 2} {set at [expr {$at - $trunk_step}]} {
+    set new [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$::test_branch_net getName]] -load_pins $load \
+      -location [list $x $at] -buffer_name test_trunk -net_name test_trunk_net]
+    set new_db [sta::sta_to_db_inst $new]
+    [[$new_db findITerm Y] getNet] setSigType CLOCK
+    set load [get_pins [$new_db getName]/A]
+    incr trunk
+  }
+  estimate_parasitics -placement
+  puts [format "clock spine: clk_test trunk of %d buffers from the pin to (%.1f, %.1f)" $trunk $x $y]
+
+  # The latest tree first, behind one buffer; the others then join it
+  set order [lsort -real -decreasing -index 1 [lmap tree $::test_branch_muxes {
+    list $tree [lindex [dict get $latency $tree] 0]
+  }]]
+  set target ""
+  set added $trunk
+  foreach entry $order {
+    set tree [lindex $entry 0]
+    set mux [$block findInst u_${tree}_clock_mux/mux]
+    set trunk_net [[$mux findITerm B1] getNet]
+    lassign [$mux getLocation] mux_x mux_y
+    set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+    set load [get_pins u_${tree}_clock_mux/mux/B1]
+    set count 0
+    set arrival 0.0
+    set step 0.0
+    while {$count == 0 || ($target - $arrival > $step / 2 && $count < $maximum)} {
+      set new [insert_buffer -buffer_cell $buffer -net [get_nets [$trunk_net getName]] -load_pins $load \
+        -location $location -buffer_name test_branch_${tree} -net_name test_branch_${tree}_net]
+      set new_db [sta::sta_to_db_inst $new]
+      [[$new_db findITerm Y] getNet] setSigType CLOCK
+      set load [get_pins [$new_db getName]/A]
+      incr count
+      incr added
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [shift_arrival $tree [dict get $latency $tree]]
+      if {$count > 1} { set step [expr {$arrival - $previous}] }
+      if {$target eq ""} { set target $arrival }
+    }
+    puts [format "clock spine: %s test branch of %d buffers, registers at %.1f ps in shift at SS, target %.1f ps" \
+      $tree $count $arrival $target]
+  }
+
+  # The scan entry registers, which clk_test alone clocks in both modes, come at most entry_limit before the
+  # trees' registers in shift, behind buffers at the root of their tree
+  set entry [all_registers -clock clk_test -clock_pins]
+  set count 0
+  while {$target - [min_arrival $entry] > $::test_entry_limit && $count < $maximum} {
+    set loads {}
+    foreach iterm [$::test_branch_net getITerms] {
+      if {![$iterm isInputSignal] || [string match test_trunk* [[$iterm getInst] getName]]} continue
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set box [[lindex [[$block findBTerm clk_test] getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
+    set new [insert_buffer -buffer_cell $buffer -net [get_nets [$::test_branch_net getName]] -load_pins $loads \
+      -location $location -buffer_name test_entry -net_name test_entry_net]
+    [[[sta::sta_to_db_inst $new] findITerm Y] getNet] setSigType CLOCK
+    incr count
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock spine: scan entry registers from %.1f ps in shift at SS behind %d buffers, trees at %.1f ps" \
+    [min_arrival $entry] $count $target]
+  return $added
+}
+
+proc min_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
 }

@@ -13,9 +13,6 @@ set lane_keepout 1.08
 # (all of it around the output select at mid-height), and by 95 with a strip of rows 19.9 um wide.
 set strip_min_width 19.926
 set band_rows 8
-set trunk_rows 4
-set trunk_island_count 2
-set trunk_island_width 4.32
 # Rows run up to the macros. The keep-outs are placement blockages on the sides that need them.
 set row_halo 0.0
 set sram_keepout 1.62
@@ -23,8 +20,8 @@ set pin_layer_side M4
 set pin_layer_otuc M6
 set pin_layer_edge M7
 set pin_sides {
-  rx_* west clk_dsp west
-  otuc_* east clk_otn east
+  rx_* west
+  otuc_* east clk_otn east clk_dsp east
   apb_* north sts_* north clk_apb north rst_apb_n north scan_out* north
   scan_in* south test_mode south scan_en south clk_test south rst_dsp_n south rst_otn_n south
 }
@@ -39,6 +36,11 @@ set chain_groups {clk_dsp 192 195 clk_otn 196 201 clk_apb 202 203}
 set max_chain_length 500
 
 # Placement
+# Electrical repair aims below the Liberty limits (320 ps of slew at SS, which sign-off also takes), since
+# the routed wires come out longer than the estimates: the third full pass left pins up to 336 ps in the lane
+# and 399 ps in the top with repair aimed at the limit itself.
+set slew_margin 20
+set cap_margin 10
 # Timing-driven net weights, set at an overflow of 0.3, threw the spread back to 0.76, and the placer did not
 # settle again within its 5000 iterations. The top places for wire length, as the lane does.
 set place_timing_driven 0

@@ -5,6 +5,9 @@ set clock_wire_layer M5
 set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_tree_arguments {}
+# Sign-off allows 60 ps at clock pins at TT, about 0.8 of SS; the third full pass left 29 clk_otn pins at
+# up to 190 ps at TT
+set clock_slew_target 50
 # The lanes' clk_dsp spine (flow/clock_spine.tcl): buffers in the strip, this far east of the lane pins (um)
 set spine_buffer BUFx16f_ASAP7_75t_SL
 set spine_offset 1.5
@@ -14,6 +17,13 @@ set spine_offset 1.5
 set spine_delay_buffer BUFx12_ASAP7_75t_SL
 set lane_clock_latency 338
 set register_delay_limit 30
+# Buffers on each clk_test branch into a clock multiplexer, at most (flow/clock_spine.tcl)
+set test_branch_limit 40
+# The scan entry registers come at most this long before the trees' registers in shift (ps at SS), against
+# sign-off's 500 ps between registers on port paths and the mean arrival
+set test_entry_limit 420
+# Repeaters on the clk_test trunk from the south pin to the multiplexers at mid-height, this far apart (um)
+set test_trunk_step 100
 set setup_margin 0
 set hold_margin 10
 set hold_cells {*/HB*xp67_ASAP7_75t_*}

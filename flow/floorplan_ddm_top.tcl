@@ -53,18 +53,6 @@ proc add_row {name site orient x_from x_to y} {
   set sites [expr {int(floor(($x_to - $x_from) / [ord::dbu_to_microns [$site getWidth]] + 1e-6))}]
   odb::dbRow_create [ord::get_db_block] $name $site [ord::microns_to_dbu $x_from] $y $orient HORIZONTAL $sites [$site getWidth]
 }
-# Islands of rows in the channel between lanes 3 and 4 hold the clk_dsp trunk's buffers on its way from
-# the west pin to the clock multiplexer in the strip. Without them the trunk crosses the lane column in
-# one buffered wire of 270 um.
-set trunk_y [expr {$core_margin + $band_height + 3 * $lane_pitch + ($lane_pitch + $lane_height) / 2}]
-set trunk_bottom [ord::microns_to_dbu [expr {$core_margin + round(($trunk_y - $core_margin) / $row_height - $trunk_rows / 2.0) * $row_height}]]
-set trunk_top [expr {$trunk_bottom + $trunk_rows * [ord::microns_to_dbu $row_height]}]
-set trunk_islands {}
-for {set island 1} {$island <= $trunk_island_count} {incr island} {
-  set center [expr {$lane_x + $island * $lane_width / ($trunk_island_count + 1)}]
-  lappend trunk_islands [on_sites [expr {$center - $trunk_island_width / 2}]]
-}
-
 foreach row [[ord::get_db_block] getRows] {
   set name [$row getName]
   set site [$row getSite]
@@ -74,12 +62,6 @@ foreach row [[ord::get_db_block] getRows] {
   if {$y >= $column_bottom && $y < $column_top} {
     add_row ${name}_feed $site $orient $core_margin $lane_x $y
     add_row ${name}_strip $site $orient $strip_x $row_end $y
-    if {$y >= $trunk_bottom && $y < $trunk_top} {
-      set island 0
-      foreach x $trunk_islands {
-        add_row ${name}_trunk[incr island] $site $orient $x [expr {$x + $trunk_island_width}] $y
-      }
-    }
   } else {
     add_row $name $site $orient $core_margin $row_end $y
   }
@@ -119,15 +101,6 @@ for {set index 0} {$index < $lane_count} {incr index} {
 # Keep-outs.
 # The lane column, its channels and its east edge hold no cells. The SRAMs keep cells off their pin side
 # alone, since they abut each other and the core's east edge everywhere else.
-# The trunk islands are left open.
-set block [ord::get_db_block]
-odb::dbBlockage_create $block [ord::microns_to_dbu $lane_x] $column_bottom [ord::microns_to_dbu $strip_x] $trunk_bottom
-odb::dbBlockage_create $block [ord::microns_to_dbu $lane_x] $trunk_top [ord::microns_to_dbu $strip_x] $column_top
-set gap_start [ord::microns_to_dbu $lane_x]
-foreach x $trunk_islands {
-  odb::dbBlockage_create $block $gap_start $trunk_bottom [ord::microns_to_dbu $x] $trunk_top
-  set gap_start [ord::microns_to_dbu [expr {$x + $trunk_island_width}]]
-}
-odb::dbBlockage_create $block $gap_start $trunk_bottom [ord::microns_to_dbu $strip_x] $trunk_top
+odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $lane_x] $column_bottom [ord::microns_to_dbu $strip_x] $column_top
 odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu [expr {$sram_x - $sram_keepout}]] \
   [ord::microns_to_dbu $core_margin] [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu [expr {$core_margin + $core_height}]]

@@ -53,7 +53,7 @@ proc lane_pin_y {name} {
   return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# West: each lane's rx pins at its own pins' heights, clk_dsp in the channel between lanes 3 and 4
+# West: each lane's rx pins at its own pins' heights
 for {set index 0} {$index < $lane_count} {incr index} {
   set base [expr {$lane_y + $index * $lane_pitch}]
   for {set bit 0} {$bit < 16} {incr bit} {
@@ -64,11 +64,13 @@ for {set index 0} {$index < $lane_count} {incr index} {
   }
   put_pin "rx_valid\[$index\]" west $pin_layer_side [expr {$base + [lane_pin_y rx_valid]}]
 }
-put_pin clk_dsp west $pin_layer_side [expr {$lane_y + 3 * $lane_pitch + ($lane_pitch + $lane_height) / 2}]
 
-# East: clk_otn at the middle with the OTUC bus around it
+# East: clk_otn at the middle with the OTUC bus around it.
+# clk_dsp enters beside clk_otn, next to the root of the spine that feeds the lane pins, so that no trunk
+# crosses the lane column; from the west edge the trunk alone took 71 ps of the rx window at SS.
 set middle [expr {$die_height / 2}]
 put_pin clk_otn east $pin_layer_otuc $middle
+put_pin clk_dsp east $pin_layer_otuc [expr {$middle - 1.0}]
 put_pins [concat [bus otuc_data 0 159] otuc_valid otuc_fs] east $pin_layer_otuc [expr {$middle - 60}] [expr {$middle + 60}]
 
 # North: APB and status over the strip's north end, the scan outputs just west of them.

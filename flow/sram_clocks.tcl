@@ -12,11 +12,10 @@
 
 source flow/clock_spine.tcl
 
-# Before the tree: the clk_dsp trunk is buffered on its islands, and the SRAM and lane clock pins leave the
-# tree builder's nets
+# Before the tree: the SRAM and lane clock pins leave the tree builder's nets
 proc detach_sram_clocks {} {
-  buffer_dsp_trunk
   detach_lane_clocks
+  detach_test_branches
   set ::sram_clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -107,8 +106,8 @@ proc clock_chain {inst} {
 # tree at the lowest net that clocks every register launching into its read port, and at least the given
 # number of buffer levels above their leaves, so that it leads them all (design review R9). Hung above
 # the nearest clk_otn register instead, half of the read clocks trailed their launching flops.
-# After the tree: the lanes' spine, the SRAM clocks, the lanes' reset synchronizer, and the chain that delays
-# the register tree to the lanes
+# After the tree: the lanes' spine, the SRAM clocks, the lanes' reset synchronizer, the chain that delays
+# the register tree to the lanes, and the clk_test branches into the multiplexers
 proc attach_sram_clocks {levels} {
   build_lane_spine
   attach_sram_pins $levels
@@ -117,6 +116,7 @@ proc attach_sram_clocks {levels} {
   read_constraints $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
   balance_register_tree $::lane_clock_latency $::register_delay_limit
+  attach_test_branches $::lane_clock_latency $::spine_delay_buffer $::spine_buffer $::test_trunk_step $::test_branch_limit
 }
 
 proc attach_sram_pins {levels} {

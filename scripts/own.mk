@@ -1,4 +1,5 @@
-# Project checks beside signoff: hold buffers, clock tree, cell mix, flat timing and scan shift
+# Project checks beside signoff: hold buffers, clock tree, cell mix, flat timing, scan shift and the
+# synchronizer first stages behind the shift SDC's false paths
 
 OWN := $(BUILD)/own
 STA ?= sta
@@ -23,7 +24,7 @@ field = $(word $(1),$(subst -, ,$*))
 .PHONY: own own-lane own-top own-bad
 own: own-lane own-top
 own-lane: hold-buffers-lane clock-tree-lane cell-mix-lane scan-shift-lane
-own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top
+own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top first-stages-top
 
 # Hold-buffer area of each level, with the hold slack of every corner and mode
 .PHONY: hold-buffers-lane hold-buffers-top
@@ -62,6 +63,11 @@ scan-shift-top:
 	$(call own_check,scripts/scan_shift.sh $(OWN)/ddm_top/scan_shift ddm_top 204 clk_test $(TOP_NETLIST) $(LANE_NETLIST), \
 	  $(OWN)/ddm_top/scan_shift.log)
 
+# The structure that the shift SDC's false paths into the synchronizer first stages rest on
+.PHONY: first-stages-top
+first-stages-top:
+	$(call own_check,env NETLIST=$(TOP_NETLIST) $(STA) -no_init -exit scripts/first_stages.tcl,$(OWN)/ddm_top/first_stages.log)
+
 # The placed lane's netlist, for a shift before the final one exists
 $(OWN)/ddm_lane/3_place.v: $(BUILD)/ddm_lane/3_place.odb
 	@mkdir -p $(dir $@)
@@ -75,8 +81,8 @@ own_fails = if timeout $(OWN_TIMEOUT) $(1) > $(OWN)/cases/$(strip $(2)).log 2>&1
   for target in $(3); do grep -q "^FAIL $$target " $(OWN)/cases/$(strip $(2)).log || { echo "$(strip $(2)) missed $$target"; exit 1; }; done; \
   echo "$(strip $(2)) failed on its bad input as it should"
 
-.PHONY: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad own-cannot-run
-own-bad: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad own-cannot-run
+.PHONY: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad first-stages-bad own-cannot-run
+own-bad: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad first-stages-bad own-cannot-run
 
 hold-buffers-bad:
 	@mkdir -p $(OWN)/cases
@@ -109,6 +115,11 @@ scan-shift-bad:
 	@$(call own_fails,scripts/scan_shift.sh $(OWN)/cases/scan_shift scan_broken_chain 2 clk_dsp $(CASES)/scan_broken_chain.v, \
 	  scan_shift,scan_shift scan_flops)
 
+first-stages-bad:
+	@mkdir -p $(OWN)/cases
+	@$(call own_fails,env DESIGN=first_stages_bad NETLIST=$(CASES)/first_stages_bad.v MACRO_LIBS= $(STA) -no_init -exit \
+	  scripts/first_stages.tcl,first_stages,first_stages)
+
 # Each check fails, and says so, when an input is missing or can't be read
 own-cannot-run:
 	@mkdir -p $(OWN)/cases
@@ -118,6 +129,7 @@ own-cannot-run:
 	  missing_cell_mix,cell_mix)
 	@$(call own_fails,env TOP_NETLIST=$(OWN)/cases/missing.v $(STA) -no_init -exit scripts/flat_timing.tcl,missing_flat,flat_timing_func_ss)
 	@$(call own_fails,scripts/scan_shift.sh $(OWN)/cases/missing ddm_lane 24 clk_dsp $(OWN)/cases/missing.v,missing_scan,scan_shift)
+	@$(call own_fails,env NETLIST=$(OWN)/cases/missing.v $(STA) -no_init -exit scripts/first_stages.tcl,missing_first_stages,first_stages)
 	@$(call own_fails,env DESIGN=hold_buffers_heavy NETLIST=$(CASES)/hold_buffers_heavy.v SPEF=$(CASES)/clock_tree_skewed.spef \
 	  SDC=$(CASES)/hold_buffers_heavy.sdc $(STA) -no_init -exit scripts/hold_buffers.tcl,foreign_spef,hold_buffers_ss_func)
 	@$(call own_fails,scripts/scan_shift.sh $(OWN)/cases/foreign_netlist scan_broken_chain 2 clk_dsp $(CASES)/flat_top.sdc, \
