@@ -261,3 +261,159 @@ Faults found later
        either side of the lane's clk_dsp pin are now free, and the lane's detailed route ended
        with no violation too.
      - run records First full pass, Top on the routed lane views and Second full pass
+   * - P6
+     - clk_dsp reached the latest lane flop 694.7 ps after its pin (at most 595) and the rx window
+       was closed: setup -41.2 ps at SS and hold -14.2 ps at FF at the top, -95.7 and -44.3 ps
+       flat. The rx inputs' hold cells (HB4xp67, RVT) took 913 ps at SS for 300 ps at FF, while
+       the clock reached the rx flops through wires that change little between corners, and a
+       trunk from the west pin took 71 ps of the window.
+     - serious
+     - clk_dsp enters beside the spine's root on the east edge, with no trunk. Each rx input
+       has a line of SLVT BUFx4 (SS-to-FF ratio about 1.8) sized from its own hold slack, and
+       the rx budgets are shared out again between the levels (specification, Budgets). At the
+       lane's tree stage the lines took 25 to 29 stages an input and rx setup kept 23.3 ps.
+     - run record Fourth full pass (lane tree and top tree stages)
+   * - P7
+     - In shift, hold missed by 409.2 ps at SS into the synchronizers' first stages, removal by
+       144.6 ps at the buffer reset synchronizer, and the scan entry flops stood 654.6 ps from
+       the mean clk_test arrival (at most 500). The tree builder had balanced the multiplexers'
+       test inputs against the scan entry flops with 20 delay buffers, and the chain that delays
+       the top's clk_dsp registers put that tree about 268 ps after clk_otn's.
+     - serious
+     - The test inputs leave clk_test before the tree and return behind a trunk from the pin
+       and a branch for each multiplexer, sized so that the three trees' mean register arrivals
+       in shift agree; the scan entry flops come at most 420 ps before them. Hold into the first
+       stages is cut in shift, since each first stage is off the chains and reaches only scan
+       flops' D inputs, which scan_en deselects; the own check ``first_stages`` holds the
+       netlist to that and fails on a bad netlist (tests/cases). The chain on the clk_dsp side
+       stays, since the top's registers need about 270 ps beyond their own tree in both modes.
+     - run record Fourth full pass (top tree stage); own check first_stages
+   * - P8
+     - clk_otn's tree is the tree builder's own: insertion 415.0 ps (at most 350), skew 106.2 ps,
+       29 clock pins over 60 ps of slew at TT (up to 189.95 ps), and the SRAM read clocks lead
+       their launching flops by only 11.7 ps at FF, where R9 asks for 25.
+     - moderate
+     - Partly fixed: the tree is now built to 50 ps of slew at SS. A spine along the strip
+       with leaves held to the slew target, and read clocks hung at the depth that gives 25 ps
+       at FF, are still to be built.
+     - run record Fourth full pass
+   * - P9
+     - The top grid dropped 7.48% on VSS and 3.71% on VDD (at most 2.5% at the top). A probe of
+       the grid stage with the SRAMs at 1.5 mW put the worst at the lanes' supply pins, 3.57% on
+       VSS at u_lane0 and 2.88% on VDD at u_lane7.
+     - serious
+     - See the specification's Power grid derivation and the run record.
+     - run record Fourth full pass (grid probe)
+   * - P10
+     - After routing, 5 pins in the lane and 51 at the top stood over the 320 ps slew limit at
+       SS, and clock pins over 60 ps at TT, because repair aimed at the limits themselves and
+       the engineering change stage can only swap threshold-voltage flavors.
+     - moderate
+     - Repair now aims 20% under the slew limit and 10% under the capacitance limit, and the
+       trees aim at 50 ps at SS. Buffering in the engineering change stage, with an incremental
+       route, is still open.
+     - run record Fourth full pass
+   * - P11
+     - The lane's Liberty views read the rx inputs 54 ps better at SS (setup) and 30 ps better at
+       FF (hold) than flat timing, and the top was closed against them.
+     - serious
+     - write_timing_model leaves the derates out, and the top derates a view's delay arcs but
+       not its checks. Each input check of the views now takes the difference between its
+       slack with and without the lane's derates (+56 ps at SS and +26 to +28 ps at FF on
+       rx_amp[0] of the third pass's lane).
+     - the third pass's lane views written again; flat timing in run record Fourth full pass
+   * - P12
+     - The functional SDC bounded every crossing by its source period: the read Gray pointer
+       from clk_otn into clk_dsp got 1,428 ps, more than the 1,176 ps that keeps its bits
+       apart, and held configuration from clk_apb got 10,000 ps.
+     - moderate
+     - Each crossing is bounded by the smaller of its two periods, which a Gray pointer needs
+       and which is shorter than the request synchronizer behind any held data.
+     - sign-off timing and constrained checks of the top
+   * - P13
+     - The top's strip stays at 19.9 um for its vertical wiring, 26.0% utilization against 52%,
+       and the die misses its 183,000 um2 goal (187,930 um2), because eight 160-bit staged
+       blocks run to the output select at mid-height.
+     - serious
+     - A third attempt distributes the select along the SRAM column as an OR chain, so that the
+       centre sees two buses (design review P1).
+     - not covered yet
+
+Clock plan review
+-----------------
+
+The revised clock plan (specification, Clock trees and Budgets) was reviewed before the
+fourth build by a reviewer who had only the requirements and the specification. The
+reviewer worked the rx window, the insertion and the arrivals under clk_test through with the
+specification's figures. Findings, with what became of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 41
+
+   * - #
+     - Failing case
+     - Severity
+     - Disposition
+   * - C1
+     - The plan put the lane's latest flop about 400 ps after its pin, which with P at SS gives
+       about 624 ps against the 595 ps target.
+     - serious
+     - The 400 ps was a round figure. The lane's own clock-tree script measured 363.0 ps in the
+       third full pass, which gives about 587 ps. The fourth pass's figure decides it.
+   * - C2
+     - Lane flops from 298.6 to about 400 ps spread more than 80 ps.
+     - moderate
+     - Same cause as C1. The lane's tree stage reads 71.6 ps of skew at SS.
+   * - C3
+     - With budgets of 620 and -115 ps only 28 or 29 stages work, with 14.5 ps of setup, and a
+       spine whose SS and FF arrivals are nearly equal meets only one of the limits on P.
+     - moderate
+     - The budgets became 630 and -100 ps with P from 195 ps (SS) to 235 ps (FF), which leaves
+       30 ps of setup and 19 ps of hold for 28 stages, and each line is sized from its own
+       input's slack.
+   * - C4
+     - The slack formulas held the flop's setup (26 ps) and hold (5 ps) without stating them.
+     - minor
+     - The table states them.
+   * - C5
+     - One figure of L for every rx flop: an rx flop 15.7 ps early at SS would miss setup.
+     - moderate
+     - Each line is sized from its own input's slack, and the tree stage's timing covers each
+       rx flop.
+   * - C6
+     - The hierarchical and flat results of the third pass differ by more than the margins.
+     - moderate
+     - Cause found and fixed (P11).
+   * - C7
+     - P was given raw in one place and derated in another, and 280 - 71 is 209 ps, not 230.
+     - minor
+     - The specification gives both, and about 212 ps at SS and 216 ps at FF after the move.
+   * - C8
+     - The write clocks' lead was given as 25 ps at FF in one place and most of the lane's
+       latency in another.
+     - minor
+     - The specification gives one lead, from the write clock's place beside the lane pin.
+   * - C9
+     - The scan entry flops stand between 301 and 540 ps before the trees in shift, depending
+       on which arrival is taken.
+     - minor
+     - The flow now delays the entry flops' tree until they come at most 420 ps before the
+       trees' mean arrival in shift.
+   * - C10
+     - Under clk_test, crossing paths need 160 ps or more of clock-to-output and wire against
+       trees balanced only at their means.
+     - moderate
+     - Hold into the synchronizers' first stages is cut in shift, with the structural check
+       first_stages behind it (P7).
+   * - C11
+     - The chain that delays the top's clk_dsp registers is made of cells, so at FF the top's
+       registers come about 50 ps earlier against the lanes' than at SS.
+     - minor
+     - Left as it is. Hold on the top-to-lane paths is repaired at FF by the flow.
+   * - C12
+     - The lane is 3.86:1 where about 3.5:1 is asked, and the specification's 5.6:1 figure
+       did not follow from its own table.
+     - minor
+     - The figure is corrected (5.7:1 for a lane 55.2 um tall). The outline stays, since the
+       10.5 um channels carry the top's grid and wiring between the lanes.

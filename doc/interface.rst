@@ -20,9 +20,10 @@ Port budgets count from the clock at the block pin.
      - Description
    * - ``clk_dsp``
      - in
-     - west
+     - east
      -
-     - 850 MHz, lanes and buffer write side. Pin in the channel between lanes 3 and 4.
+     - 850 MHz, lanes and buffer write side. Pin beside clk_otn, just below the middle of the
+       edge, at the root of the spine that feeds the lanes.
    * - ``clk_otn``
      - in
      - east

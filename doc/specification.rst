@@ -672,10 +672,12 @@ Crossings
      - pins to each domain
      - reset synchronizer
 
-Each crossing path has ``set_max_delay -ignore_clock_latency`` of one source period or less
-and ``set_false_path -hold``, and no clock groups are used. Held data from clk_apb changes
-at least one clk_apb cycle before its request rises, so a bound of one clk_apb period on
-the data path keeps it stable before the receiver can see the request.
+Each crossing path has ``set_max_delay -ignore_clock_latency`` of the smaller of its two
+clock periods and ``set_false_path -hold``, and no clock groups are used. A Gray pointer
+needs that bound, so that no bit lands a capture cycle after the others. Held data needs
+less than its request's synchronizer, which takes at least one period of the receiving clock
+after the request arrives, and held data from clk_apb also changes at least one clk_apb cycle
+before its request rises.
 
 Scan
 ----
@@ -720,8 +722,8 @@ records (Lane placement 2 and First full pass).
      - 17,330 um2
      - cell area at 58% starting utilization, plus taps
    * - Lane outline
-     - 260.9 x 67.5 um (3.87:1)
-     - 248 rows of 0.27 um, width from the core area
+     - 260.5 x 67.5 um (3.86:1)
+     - 248 rows of 0.27 um, width from the core area on the site grid
    * - Lane pitch and channel
      - 78.0 um, 10.5 um
      - about 3.5:1 needs a lane about 67 um tall; a channel of at most 12 um
@@ -732,15 +734,45 @@ records (Lane placement 2 and First full pass).
      - 19.9 um wide
      - the strip's vertical wiring (below)
    * - Top die and core
-     - 298.4 x 630.7 um, core 294.1 x 626.4 um
+     - 298.0 x 630.7 um, core 293.6 x 626.4 um
      - eight lane pitches, the scan bands at south and north, the feed column, lane column, strip
        and SRAM column, with a 2.16 um margin
    * - Top die at 52%
      - 290.1 x 630.7 um
      - the same with the 11.6 um strip
+   * - Die area goals
+     - 17,620 um2 (lane), 183,000 um2 (top)
+     - the lane outline at 58% and the top die at 52%
+
+The plan estimated about 223,000 placed cells for the whole block, with about 2,000 cells a
+dematcher. Each dematcher is about 7,200 cells, for its 120-bit low register, adder and
+shifter, the range multiplier and the two boundary products, so the block is about 2.5 times
+the estimate. The cell count is an estimate, not a target. Measured in the third full pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - At placement
+     - Final
+   * - ddm_lane (each)
+     - 66,622
+     - 75,218
+   * - ddm_top (its own cells)
+     - 27,460
+     - 29,564
+   * - Block (eight lanes and the top)
+     - 560,436
+     - 631,308
+
+Seven dematchers a lane would not save area. The block queue would then have to hold a
+full-rate burst, about 17 blocks of 130 bits or over 2,000 flops a lane, which is more than
+the dematcher it removes, and capacity would fall to 119 Gb/s.
 
 The plan's lane pitch of 67.2 um (two SRAM heights) assumed a lane of about 26,000 cells.
-The lane is 2.5 times that, and at 67.2 um it would be 5.6:1. The pitch is therefore 78 um,
+The lane is 2.5 times that. At a 67.2 um pitch with 12 um channels it could be at most
+55.2 um tall, and at its core area 314 um wide (5.7:1). The pitch is therefore 78 um,
 and each lane's two SRAMs keep to the lower 67.2 um of its pitch.
 
 The strip's width is set by its vertical wiring, not by its cell area. The lanes block M1 to
@@ -764,22 +796,40 @@ carry power only.
 Clock trees
 -----------
 
-clk_dsp enters on the west edge in the channel between lanes 3 and 4. A trunk runs east
-through that channel to a vertical spine just east of the lane column, which feeds each
-lane's clock pin, the two SRAM write clocks of that lane and the top's clk_dsp flops. The
-channel is otherwise free of cells, but two islands of four rows, 4.32 um wide at a third
-and two thirds of the lane's width, hold the trunk's buffers, so that the trunk is not one
-270 um wire. The
-lane's internal latency is published in its Liberty view, and the top balances the lane
-pins against it. The SRAM clock pins are taken off the macro tree and hung on the register
-tree early: each SRAM clock pin leads the arrival at its launching flops by at least 25 ps
-at FF, which is about 90 to 100 ps at SS, so writes and reads meet the SRAMs' 50 ps hold
-without delay chains.
+clk_dsp enters on the east edge at mid-height, beside clk_otn, and crosses the SRAM column
+on M6 to its clock multiplexer in the strip. From there a spine of BUFx16f buffers runs
+along the strip and halves at the centre of each group of lanes, so that every lane pin sees
+the same buffers and the same length of wire. Each lane's two SRAM write clocks hang on a
+buffer of their own beside the lane's clock pin. The top's clk_dsp registers have a tree of
+their own behind a chain of buffers, which brings their mean arrival to the lanes' registers:
+the lane pins' mean arrival plus the lane's own latency, which its Liberty view publishes.
+An earlier plan brought clk_dsp in on the west edge and ran a trunk through the channel
+between lanes 3 and 4 to the spine. That trunk took 71 ps at SS, most of the room the rx
+inputs have (below), so the pin moved to the spine's root.
+
+The SRAM clock pins are taken off the macro tree and hung early. Each SRAM clock pin leads
+the arrival at its launching flops by at least 25 ps at FF, which is about 90 to 100 ps at
+SS, so writes and reads meet the SRAMs' 50 ps hold without delay chains.
 
 clk_otn enters at the middle of the east edge and runs along the strip to the 16 read
 clocks, the read staging, select and output flops. clk_apb is a small tree at the north.
-clk_test has its own early branch for ddm_scan_io and the three clock multiplexers at the
-roots.
+The tree builder aims every clock pin at 50 ps of slew at SS, below the 60 ps allowed at
+TT, since slews grow on the routed wires.
+
+clk_test reaches the scan entry flops and lockup latches of ddm_scan_io on its own early
+branch, and each of the three clock multiplexers on a branch of its own. In shift every tree
+hangs on clk_test, so the branches are balanced where shift sees them: the branch into the
+multiplexer whose registers come latest (clk_dsp, behind the spine and the lanes' trees)
+has one buffer, and the other two branches have as many as bring their trees' mean register
+arrival to it. The scan entry flops stay within 500 ps of that arrival.
+
+In the third full pass at SS, clk_test reached the common branch point 161 ps after its
+pin and the scan entry flops at 364 to 549 ps. The tree builder had put a chain of 20 delay
+buffers (about 430 ps) ahead of all three multiplexers, which brought the lane pins to
+978 ps and their registers to about 1,316 ps, 654.6 ps after the mean, while the chain that
+delays the top's clk_dsp registers left clk_otn's and clk_apb's registers about 268 ps ahead
+of clk_dsp's. Without the 20 buffers the lanes' registers come at about 850 ps, 300 to
+490 ps after the scan entry flops, and the clk_otn and clk_apb branches take the rest.
 
 .. list-table::
    :header-rows: 1
@@ -805,17 +855,94 @@ Budgets
 
    * - Budget
      - Derivation
-   * - Lane input setup
-     - 1176 - 35 - 765 = 376 ps plus the port flops' clock latency, for the top feed, the
-       input buffer and setup
-   * - Lane input hold
-     - 120 ps of outside delay against that latency at FF, plus 8 ps of uncertainty
+   * - rx inputs
+     - 765 ps (setup) and 120 ps (hold) of outside delay against clk_dsp at the top pin,
+       shared between the levels below
    * - OTUC output
      - 1428 - 43 - 643 = 742 ps for clk_otn latency (at most 350), clock-to-output and the
        drive to the pin
    * - Hold buffers
-     - 8% of the standard-cell area in each lane and 10% at the top
+     - 8% of the standard-cell area in each lane and 10% at the top, the rx delay lines
+       included
    * - SLVT
      - at most 35% of cells
    * - IR drop
-     - 3% per rail, shared as 1.0% inside a lane and 2.0% at the top, with 1.5 mW per SRAM
+     - 3% per rail, shared as 0.5% inside a lane and 2.5% at the top, with 1.5 mW per SRAM
+
+rx window
+~~~~~~~~~
+
+Each rx input is captured by a port flop at the lane's west end, which clk_dsp reaches
+through the top's spine (P) and the lane's tree (L). P is long wires driven by strong
+buffers and changes little between corners, while L, with more buffer levels, changes more.
+In the third full pass P was 294.9 ps at SS and 266.0 ps at FF (280.2 ps and 279.3 ps with
+the early and late derates), and L to the rx flops 283.7 ps and 223.9 ps derated (298.6 ps
+and 213.2 ps raw). A delay made of cells changes far more. The hold cells that repair picked
+for the rx inputs (HB4xp67 in RVT) took 913 ps at SS for 300 ps at FF, derated, and left the
+window closed at the top (setup -41.2 ps at SS, hold -14.2 ps at FF, and -95.7 and -44.3 ps
+flat).
+
+With a delay element of D between the pin and the flop, a feed F through the top, 5% OCV
+(late 1.05, early 0.95), 35 ps and 8 ps of uncertainty, and the flop's setup s and hold h,
+the input meets
+
+* setup at SS: 765 + 1.05 (F + D) + s <= 1176 - 35 + 0.95 (P + L)
+* hold at FF: 120 + 0.95 (F + D) >= 8 + h + 1.05 (P + L)
+
+The window exists while the element's SS-to-FF ratio stays under what the two allow, about
+2.1 for the third pass's clock. Among the kit's buffers and hold cells, SLVT BUFx4 has the
+lowest ratio for its area, about 1.8 raw with slew (25.5 ps a stage at SS and 12.9 ps at FF,
+derated, the slower edge at SS and the faster at FF). Each rx input therefore gets a line of
+BUFx4 SLVT buffers beside its input pin in the lane, kept from the repairs. All of the delay
+is in the lane, and the top keeps its feed and its spine within the limits of this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Quantity (derated)
+     - SS (setup)
+     - FF (hold)
+     - Owner
+   * - Feed F, top rx pin to lane pin
+     - at most 60 ps
+     - at least 15 ps
+     - top
+   * - Spine P, top clk_dsp pin to lane pin
+     - at least 195 ps
+     - at most 235 ps
+     - top
+   * - rx budget at the lane pin (SDC)
+     - 765 + 60 - 195 = 630 ps
+     - 120 + 15 - 235 = -100 ps
+     - lane
+   * - Lane tree L to the rx flops (third full pass)
+     - 283.7 ps
+     - 223.9 ps
+     - lane
+   * - Delay line of N stages, with the input buffer
+     - 25.5 N + 25 ps
+     - 12.9 N + 10 ps
+     - lane
+   * - Flop (SDFHx1) setup and hold, uncertainty, hold margin
+     - 26 ps, 35 ps
+     - 5 ps, 8 ps, 15 ps
+     - lane
+   * - Slack against the lane budget
+     - 744 - 25.5 N ps
+     - 12.9 N - 342 ps
+     - lane
+
+A line of 28 stages leaves 30 ps of setup and 19 ps of hold. Since every rx flop has its own
+L and its own wire from the input buffer, the flow sizes each line from its own input's hold
+slack at SS and FF, just over the hold repair's margin, and drives the wire to the flop from
+a BUFx6f SLVT input buffer. At the lane's tree stage the lines took 25 to 29 stages, 712
+buffers for the 25 rx inputs. Moving clk_dsp to the spine's root takes the trunk's 71.4 ps at SS (about
+60 ps at FF) off P, which brings it to about 212 ps at SS and 216 ps at FF, derated, inside
+the top's limits. The insertion to the lane flops comes down by the same amount, to about
+223.5 + 363.0 = 586.5 ps at SS against the 595 ps target, where 363.0 ps is the lane tree's
+latest flop in the third full pass. The top's clk_dsp registers follow from the same
+arrivals, at the lanes' mean register arrival. Each SRAM write clock hangs on a buffer beside
+its lane's pin, so it leads the lane flops that launch into it by most of the lane's latency
+(about 250 to 350 ps at SS and well over the 25 ps at FF that design review R9 asks for),
+which the lane's write budget takes into account.
