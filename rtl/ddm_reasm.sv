@@ -1,9 +1,9 @@
 // Reassembly on clk_otn: round-robin block pick with slip control, read pipeline and output.
 // Each cycle the registered fills of the eight buffers decide between a slip (mean fill below
 // the target), a read of the current lane (at least one whole block) or a wait on that lane.
-// A block is read as words 0 and 1 in one cycle and word 2 in the next, staged beside its lane,
-// selected and registered onto otuc_data. The restart and address handshakes from clk_dsp
-// stop, clear and restart the readers.
+// A block is read as words 0 and 1 in one cycle and word 2 in the next and staged beside its
+// lane, which ORs it into a bus passing along the SRAM column to the output register at
+// mid-height. The restart and address handshakes from clk_dsp stop, clear and restart the readers.
 module ddm_reasm (
   input  logic              clk,
   input  logic              rst_n,
@@ -97,7 +97,7 @@ module ddm_reasm (
 
   // Read pipeline
   // One lane bit per stage after the read command: addresses out, first read, second read,
-  // block staged, half selected.
+  // block staged.
   logic [7:0] address_stage;
   logic [7:0] first_stage;
   logic [7:0] second_stage;
@@ -117,17 +117,23 @@ module ddm_reasm (
     end
   end
 
-  // Staging by lane
+  // Staging and output chain by lane
   // A block that starts on an odd word has word 0 in the odd SRAM and word 1 in the even one.
-  logic [7:0][31:0] stage_low;
-  logic             stage_start;
-  logic [7:0][63:0] stage_high;
-  logic [7:0][63:0] stage_signs;
+  // Each lane ORs its staged block into a bus that runs up from lane 0 to lane 3 or down from
+  // lane 7 to lane 4, so only two buses reach mid-height. An OR is enough because at most one
+  // block is staged at a time, and half the column fits one clk_otn cycle without a register.
+  logic [7:0][31:0]  stage_low;
+  logic              stage_start;
+  logic [7:0][63:0]  stage_high;
+  logic [7:0][63:0]  stage_signs;
+  logic [7:0][159:0] chain;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_staging
-    logic [63:0] word0;
-    logic [63:0] word1;
-    logic [63:0] word2;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [63:0]  word0;
+    logic [63:0]  word1;
+    logic [63:0]  word2;
+    logic [159:0] block;
+    logic [159:0] arriving;
 
     assign word0 = first_odd[lane] ? rdata_odd[lane] : rdata_even[lane];
     assign word1 = first_odd[lane] ? rdata_even[lane] : rdata_odd[lane];
@@ -149,46 +155,26 @@ module ddm_reasm (
           stage_start <= word0[32];
       end
     end
-  end
 
-  // Block select and output register.
-  // The select runs in two registered steps, each half of the strip first, so that no path spans the
-  // strip's length in one cycle. The output register sits at mid-height, beside the otuc pins.
-  logic [1:0][159:0] half_block;
-  logic [1:0]        half_valid;
-  logic              half_start;
+    assign block = staged[lane] ? {stage_signs[lane], stage_high[lane], stage_low[lane]} : '0;
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [159:0] block;
-
-    always_comb begin
-      block = '0;
-      for (int lane = 4 * half; lane < 4 * half + 4; lane++) begin
-        if (staged[lane])
-          block = block | {stage_signs[lane], stage_high[lane], stage_low[lane]};
-      end
+    if (lane == 0 || lane == 7) begin : g_end
+      assign arriving = '0;
+    end else if (lane < 4) begin : g_below
+      assign arriving = chain[lane - 1];
+    end else begin : g_above
+      assign arriving = chain[lane + 1];
     end
 
-    always_ff @(posedge clk) begin
-      half_block[half] <= block;
-    end
+    assign chain[lane] = arriving | block;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || restart_req) begin
-      half_valid <= '0;
-      half_start <= 1'b0;
-    end else begin
-      half_valid <= {|staged[7:4], |staged[3:0]};
-      half_start <= staged[0] && stage_start;
-    end
-  end
-
+  // Output register at mid-height
   always_ff @(posedge clk) begin
     if (!rst_n)
       otuc_data <= '0;
     else
-      otuc_data <= (half_valid[0] ? half_block[0] : '0) | (half_valid[1] ? half_block[1] : '0);
+      otuc_data <= chain[3] | chain[4];
   end
 
   always_ff @(posedge clk) begin
@@ -196,8 +182,8 @@ module ddm_reasm (
       otuc_valid <= 1'b0;
       otuc_fs    <= 1'b0;
     end else begin
-      otuc_valid <= |half_valid;
-      otuc_fs    <= half_start;
+      otuc_valid <= |staged;
+      otuc_fs    <= staged[0] && stage_start;
     end
   end
 
