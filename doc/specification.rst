@@ -93,8 +93,8 @@ Data flow
      - clk_otn: write pointer synchronized in, fill level, read pointer, published pointer
    * - ddm_top
      - ddm_reasm
-     - clk_otn: round-robin pick with slip decision, read pipeline, 8:1 block select,
-       output register, frame start
+     - clk_otn: round-robin pick with slip decision, read pipeline, block select chain
+       along the SRAM column, output register, frame start
    * - ddm_top
      - ddm_apb_regs
      - APB3 slave and register file on clk_apb
@@ -506,12 +506,22 @@ still lag behind a start address that has just arrived, and the difference then 
 instead of going negative.
 
 A block's three reads take two cycles: words 0 and 1 come from the two SRAMs in the first
-cycle and word 2 in the second. The words are staged beside the lane's SRAMs, selected in two registered
-steps (four lanes of each half of the strip, then the two halves) and registered at the
-output. ``otuc_data`` carries data[95:0] in bits
-95:0 and the signs in bits 159:96. ``otuc_fs`` is high with lane 0's start-tagged block.
-A block leaves four cycles after its first SRAM read, within the limit of six, and
-``otuc_data`` is zero whenever ``otuc_valid`` is low.
+cycle and word 2 in the second. The words are staged beside the lane's SRAMs. The select is
+a chain along the SRAM column. One 160-bit bus runs up from lane 0 to lane 3 and another
+down from lane 7 to lane 4, and a lane ORs its block into its bus in the cycle in which the
+block is whole. The output register at mid-height takes the OR of the two buses. Only one
+block is staged at a time, so that OR is the block and every other lane adds zero.
+``otuc_data`` carries data[95:0] in bits 95:0 and the signs in bits 159:96. ``otuc_fs`` is
+high with lane 0's start-tagged block.
+
+A block leaves three cycles after its first SRAM read, within the limit of six, and
+``otuc_data`` is zero whenever ``otuc_valid`` is low. For a read command in cycle t, the
+SRAMs read words 0 and 1 at the end of cycle t+1, the block is whole in its staging
+registers in cycle t+4 and it is on ``otuc_data`` in cycle t+5. The chain has no register.
+Half of it spans about 300 um of the strip and four AND-OR levels, an estimated 0.7 ns at SS
+against the 1.43 ns period. On the third full pass's routed database, the two-step select
+before it had 0.72 ns of slack at SS. If placement shows otherwise, a register per pair of
+lanes adds one cycle and still meets the limit.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -699,7 +709,7 @@ east edge with their pins facing west, and each lane's two SRAMs sit in that lan
 y-range. The SRAM is 33.6 um tall, so the lane pitch is at least 67.2 um, and channels are
 at most 12 um. Between the lane column and the SRAM
 column runs the top's strip, which holds all top logic: each lane's write tracking, read
-address and read staging next to its SRAM pins, the two-step 8:1 select, the output register
+address, read staging and link of the output chain next to its SRAM pins, the output register
 at mid-height, and the APB, configuration and status logic at the north end. otuc outputs
 and the clk_otn pin cross the SRAM column on M6 to the east edge.
 
@@ -750,7 +760,9 @@ inside the strip. At 52% (11.6 um) the top's global route overflowed by 110,825.
 all around the output select at mid-height. A strip of rows 19.9 um wide gave 95, each with
 three congestion iterations (run record First full pass). The top's starting utilization is
 therefore about 30% of its free area, against the 52% target; the floorplan takes the wider
-of the two widths and prints both.
+of the two widths and prints both. These figures are from the two-step select, which brought
+eight 160-bit buses to mid-height. The select chain brings two, and the narrower strip has
+not been routed with it yet.
 
 The top's free area is its strip. The bands along the south and north edges and the feed
 column on the west hold only the cells under their pins (scan entry flops, scan output
@@ -777,7 +789,7 @@ at FF, which is about 90 to 100 ps at SS, so writes and reads meet the SRAMs' 50
 without delay chains.
 
 clk_otn enters at the middle of the east edge and runs along the strip to the 16 read
-clocks, the read staging, select and output flops. clk_apb is a small tree at the north.
+clocks, the read staging and the output flops. clk_apb is a small tree at the north.
 clk_test has its own early branch for ddm_scan_io and the three clock multiplexers at the
 roots.
 
