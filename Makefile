@@ -249,6 +249,14 @@ final-top: $(BUILD)/ddm_top/6_final.odb
 gds-top: $(BUILD)/ddm_top/6_final.gds
 pictures-top: $(BUILD)/ddm_top/layout.png $(BUILD)/ddm_top/congestion.png
 
+# Static drop of the top's grid stage, with the lanes and SRAMs at their planned power, as sign-off feeds it.
+# A probe of the grid before routing; sign-off's ir check judges the routed top.
+.PHONY: ir-probe-top
+ir-probe-top: $(BUILD)/ddm_top/2_pdn.odb
+	@OUT_DIR=$(BUILD)/ddm_top $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/ir_probe.tcl \
+	  > $(BUILD)/ddm_top/logs/ir_probe.log 2>&1 || { tail -20 $(BUILD)/ddm_top/logs/ir_probe.log; exit 1; }
+	@grep '^ir_probe:' $(BUILD)/ddm_top/logs/ir_probe.log
+
 # Sign-off's feed points for the top's supplies are committed in signoff/ddm_top_sources.toml. They must
 # equal what scripts/bump_sources.py makes of the grid stage's bump sites; the grid stage checks that each
 # site lies on an M9 strap of its net.

@@ -1,7 +1,7 @@
 # Top grid.
 # Rails on M1 and M2 and straps on M5 and M6 serve the strip and the feed column. M7 straps cross the whole
-# die and drop onto the lanes' M6 supply pins. M8 and M9 carry power alone: straps under the bump rows
-# and columns, 50 um apart for each rail, where the package feeds the grid, and one more of each net between.
+# die and drop onto the lanes' M6 supply pins. M8 and M9 carry power alone and take the bumps' current
+# across the die to the M7 straps.
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
@@ -15,30 +15,29 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M7 is the top's only vertical signal layer over the lanes, so its straps stay narrow. In a probe of the grid
+# stage, half M7's resistance took only 0.05% off the worst drop.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# M8 and M9 straps lie under the bump rows and columns of their own net: VDD at the odd multiples of 25 um
-# and VSS at the even ones, counted from the die's corner. pdngen counts an offset from the core's corner and
-# puts the grid's nets in its own order, so each net has its own strap set, placed against the core origin.
+
+# M8 and M9 straps
+# The bumps stand on a 25 um grid, VDD on the odd multiples and VSS on the even ones, so a 10 um period with
+# VDD straps at 2.5 and 5 um and VSS straps at 7.5 and 10 um puts a strap of the right net under every bump
+# line. Four 1.48 um straps in a period carry half as much again as two at the layers' 2.0 um maximum width,
+# and clear the deck's 1.0 um spacing for wide M8 and M9 by 20 nm. pdngen counts an offset from the core's
+# corner to a strap's centre.
+# The four straps come from one stripe command with the nets repeated. pdngen drops, without a message, a
+# second stripe set on the same layer whose straps stand within about twice the layer's spacing of the first.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set bump_strap_width 1.6
-foreach {net first} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
-  add_pdn_stripe -grid top -layer M8 -nets $net -width $bump_strap_width -pitch $bump_pitch \
-    -offset [expr {$first - $core_y - $bump_strap_width / 2}]
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch \
-    -offset [expr {$first - $core_x - $bump_strap_width / 2}]
-}
-# Each net has one more M8 and M9 strap 12.5 um past each of its bump lines, between the two nets' lines, fed
-# through the bump straps that it crosses. The SRAMs at the die's corners stood 30 to 50 um from a strap of
-# their net. In a probe of the grid stage's static drop (lanes at 29.7 mW, SRAMs at 1.5 mW, fed at the bump
-# points), these straps took the worst drop from 5.32% to 3.57% on VSS and from 3.98% to 2.88% on VDD.
-foreach {net first} [list VDD [expr {$bump_pitch / 2 + $bump_pitch / 4}] VSS [expr {$bump_pitch / 4}]] {
-  add_pdn_stripe -grid top -layer M8 -nets $net -width $bump_strap_width -pitch $bump_pitch \
-    -offset [expr {$first - $core_y - $bump_strap_width / 2}]
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch \
-    -offset [expr {$first - $core_x - $bump_strap_width / 2}]
-}
+set strap_period [expr {$bump_pitch / 5}]
+set strap_step [expr {$strap_period / 4}]
+set strap_width 1.48
+add_pdn_stripe -grid top -layer M8 -nets {VDD VDD VSS VSS} -width $strap_width \
+  -spacing [expr {$strap_step - $strap_width}] -pitch $strap_period -offset [expr {$strap_step - $core_y}]
+add_pdn_stripe -grid top -layer M9 -nets {VDD VDD VSS VSS} -width $strap_width \
+  -spacing [expr {$strap_step - $strap_width}] -pitch $strap_period -offset [expr {$strap_step - $core_x}]
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -52,9 +51,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lanes -macro -cells ddm_lane -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply bars meet the M5 straps
+# SRAMs: their M4 supply bars meet the M5 straps, and a pair of M7 straps over each macro carries the
+# current from the M6 straps to M8. The top's M7 pitch leaves the SRAM column without an M7 strap of
+# either net.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -grid_over_boundary
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.128 -pitch $sram_width \
+  -offset [expr {($sram_width - 0.544 - 0.128) / 2}]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
 
 # Bump sites, VDD on the odd multiples of 25 um and VSS on the even ones, in both directions.
 # Each 16 um pad feeds its M9 strap along the pad's length, so the sources are points 2 um apart there.
