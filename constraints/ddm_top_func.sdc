@@ -53,12 +53,11 @@ set_output_delay -clock clk_apb -max 5000 $apb_outputs
 set_output_delay -clock clk_apb -min 0 $apb_outputs
 
 # Scan ports.
-# SI is checked whatever scan_en holds, so the chains stay timed here too. The scan inputs count from the
-# mean clk_test arrival at their registers, as the functional row for them says; scan_out counts from the
-# pin, as in shift.
-set scan_entry_clock [at_mean_arrival clk_test]
-set_input_delay {*}$scan_entry_clock -max 5000 [get_ports scan_in[*]]
-set_input_delay {*}$scan_entry_clock -min 0 [get_ports scan_in[*]]
+# SI is checked whatever scan_en holds, so the chains stay timed here too, against the pin as in shift. The
+# scan entry registers stand about 400 ps after the pin, so that they come within 500 ps of the other trees'
+# registers in shift, and the hold repair puts that delay on scan_in.
+set_input_delay -clock clk_test -max 5000 [get_ports scan_in[*]]
+set_input_delay -clock clk_test -min 0 [get_ports scan_in[*]]
 set_output_delay -clock clk_test -max 5000 [get_ports scan_out[*]]
 set_output_delay -clock clk_test -min 0 [get_ports scan_out[*]]
 

@@ -28,11 +28,16 @@ set_input_delay -clock clk_test -min 0 [get_ports scan_in[*]]
 set_output_delay -clock clk_test -max 5000 [get_ports scan_out[*]]
 set_output_delay -clock clk_test -min 0 [get_ports scan_out[*]]
 
+# Resets.
+# The tester holds every reset pin inactive through scan shift, so their asynchronous paths into the reset
+# synchronizers carry no event in this mode.
+set_case_analysis 1 [get_ports {rst_dsp_n rst_otn_n rst_apb_n}]
+
 # Functional ports, held by the tester in shift.
 # Their budgets count from the mean clk_test arrival at the registers, as the limits do. Only the scan
 # ports are timed against the pin.
 set register_clock [at_mean_arrival clk_test]
-set functional_inputs [get_ports {rx_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] rst_*}]
+set functional_inputs [get_ports {rx_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set functional_outputs [get_ports {otuc_* apb_prdata[*] apb_pready apb_pslverr sts_*}]
 set_input_delay {*}$register_clock -max 5000 $functional_inputs
 set_input_delay {*}$register_clock -min 0 $functional_inputs
