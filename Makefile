@@ -25,7 +25,7 @@ MACRO_LIBS_ddm_lane :=
 SYNTH_LIBS_ddm_lane :=
 
 PERIOD_ddm_top := 1176
-KEEP_ddm_top := ddm_pipe_reg*
+KEEP_ddm_top := ddm_pipe_reg* ddm_reasm_link*
 BLACKBOXES_ddm_top := ddm_lane
 # The top is built on the routed lane's views (LANE_VIEWS = final). With LANE_VIEWS = early it is built up to
 # its detailed route on early views, written from the lane's clock-tree database, so that it need not wait

@@ -20,6 +20,7 @@
     "rtl/ddm_wr_track.sv",
     "rtl/ddm_deskew.sv",
     "rtl/ddm_rd_ctrl.sv",
+    "rtl/ddm_reasm_link.sv",
     "rtl/ddm_reasm.sv",
     "rtl/ddm_apb_regs.sv",
     "rtl/ddm_cfg_cdc.sv",

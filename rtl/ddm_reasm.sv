@@ -132,7 +132,6 @@ module ddm_reasm (
     logic [63:0]  word0;
     logic [63:0]  word1;
     logic [63:0]  word2;
-    logic [159:0] block;
     logic [159:0] arriving;
 
     assign word0 = first_odd[lane] ? rdata_odd[lane] : rdata_even[lane];
@@ -156,8 +155,6 @@ module ddm_reasm (
       end
     end
 
-    assign block = staged[lane] ? {stage_signs[lane], stage_high[lane], stage_low[lane]} : '0;
-
     if (lane == 0 || lane == 7) begin : g_end
       assign arriving = '0;
     end else if (lane < 4) begin : g_below
@@ -166,7 +163,16 @@ module ddm_reasm (
       assign arriving = chain[lane + 1];
     end
 
-    assign chain[lane] = arriving | block;
+    // Synthesis keeps each link whole. Flattened, the chain became balanced OR trees that
+    // paired lanes of both halves and drew every lane's staging registers to mid-height.
+    ddm_reasm_link #(
+      .FIRST (lane == 0 || lane == 7)
+    ) u_link (
+      .staged    (staged[lane]),
+      .block     ({stage_signs[lane], stage_high[lane], stage_low[lane]}),
+      .chain_in  (arriving),
+      .chain_out (chain[lane])
+    );
   end
 
   // Output register at mid-height
