@@ -523,6 +523,11 @@ against the 1.43 ns period. On the third full pass's routed database, the two-st
 before it had 0.72 ns of slack at SS. If placement shows otherwise, a register per pair of
 lanes adds one cycle and still meets the limit.
 
+Each lane's link of the chain is a module of its own (ddm_reasm_link) that synthesis keeps
+whole, so that its gates stay beside the lane's SRAMs. Flattened, the chain came out as
+balanced OR trees that paired lanes of the two halves, and placement then drew every lane's
+staging registers to mid-height.
+
 Configuration
 ~~~~~~~~~~~~~
 
