@@ -133,6 +133,15 @@ Port budgets count from the clock at the block pin.
 N is eight times the lane's chain count plus the top's chain count, both set in the RTL
 (``LANE_CHAINS`` and ``TOP_CHAINS``). Chain 24n+i of the top is chain i of lane n.
 
+OTUC output
+~~~~~~~~~~~
+
+``otuc_data`` is zero in every cycle in which ``otuc_valid`` is low. When the buffers restart
+after a loss of lock or an overflow, a block that is already whole in its staging registers
+(Bravoite-DDM specification, Reassembly and slip control) when the restart request reaches
+clk_otn is still delivered as usual, and the blocks behind it in the read pipeline are
+dropped. An assertion of rst_dsp_n or rst_otn_n drops every block in the pipeline.
+
 APB
 ~~~
 
