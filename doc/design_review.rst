@@ -336,8 +336,24 @@ Faults found later
        blocks run to the output select at mid-height.
      - serious
      - A third attempt distributes the select along the SRAM column as an OR chain, so that the
-       centre sees two buses (design review P1).
-     - not covered yet
+       centre sees two buses (design review P1). A review of the change found that synthesis
+       flattens the chain and rebuilds each output bit as a balanced tree across both halves,
+       so the placer pulls every lane's staging registers to mid-height; on the 19.9 um strip
+       global route then needed 21 extra iterations where the old select needed 2. Each lane's
+       link is now a module of its own, which synthesis keeps (ddm_reasm_link), so that only
+       the final OR at the output register joins the two halves.
+     - netlist check of the review (each link its own instance); the strip's route is not
+       covered yet
+   * - P14
+     - A reset synchronizer asserts its output asynchronously into logic that resets
+       synchronously. A reset pin that falls inside the setup window of a clock edge can reset
+       some registers at that edge and not others, so ``otuc_valid`` can load 1 in the same
+       cycle as part of ``otuc_data`` loads 0. Found by the review of the output chain; the
+       zero-delay bench cannot show it.
+     - moderate
+     - Open. A synchronizer stage without the asynchronous clear would make the assertion
+       synchronous too.
+     - not covered
 
 Clock plan review
 -----------------

@@ -361,7 +361,9 @@ The block has full scan with 204 chains. Modes are functional (test_mode low, sc
 low) and scan shift (both high), and the shift clock is clk_test at 100 MHz. Chain 24n + i
 is chain i of lane n, and chains 192 to 203 are the top's own, grouped by clock tree. Only
 these two modes are constrained, so a capture cycle (test_mode high, scan_en low) is not
-timed.
+timed. The tester must hold ``rst_dsp_n``, ``rst_otn_n`` and ``rst_apb_n`` high through
+shift, which the shift constraints assume. ``scan_in`` is timed against clk_test at the pin,
+with 5 ns of setup and no hold margin asked of the tester.
 
 .. list-table::
    :header-rows: 1
