@@ -44,7 +44,14 @@ foreach master $filler_cells {
 }
 filler_placement [lsort -unique $fillers]
 check_placement -verbose
+
+# Supplies.
+# global_connect passes over cells marked do-not-touch, which left the supply pins of the rx inputs'
+# delay lines on no net, so the marks are lifted while it runs.
+set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
 
 write_db $out/6_final.odb
 write_def $out/6_final.def

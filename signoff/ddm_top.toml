@@ -84,9 +84,9 @@ reason = "scan entry into the lanes' chains, which moves data only in shift mode
 
 [[crossing]]
 scheme = "other"
-from = ["g_buffer[1].raddr_even_reg[6]", "staged_comp_reg[28]", "staged_fill_target_reg[1]", "u_cfg_cdc.dsp_marker_reg[8]", "u_reasm.stage_high_reg", "u_reasm.stage_low_reg[222]", "otuc_data_reg", "u_lane*.scan_out", "u_status_cdc.lock_lost_count_reg", "g_buffer[*].u_rd_ctrl.start_addr_reg"]
+from = ["apb_prdata_reg[8]", "fill_target_reg[4]", "g_buffer[1].ren_even_reg", "g_buffer[*].u_rd_ctrl.start_addr_reg", "lane_count_reg[146]", "otuc_data_reg", "u_cfg_cdc.dsp_marker_reg[6]", "u_reasm.stage_high_reg", "u_reasm.stage_signs_reg[417]", "u_status_cdc.comp_err_count_reg[68]", "u_status_cdc.lane_held_reg[35]", "u_lane*.scan_out"]
 to = ["scan_out"]
-reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (second full pass)"
+reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (fourth full pass)"
 
 [[crossing]]
 scheme = "qualified"
