@@ -189,3 +189,23 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 0 after routing; 0 by sign-off's deck
      - 4,548
      - full_pass_3.rst
+   * - Fourth full pass, lane
+     - 9ef0321
+     - sign-off run
+     - +20.2 (SS, flow's final report)
+     - 0
+     - -9.0 ps at FF (3 endpoints)
+     - 0
+     - 0 after routing
+     - 11,485
+     - full_pass_4.rst
+   * - Fourth full pass, top
+     - 9ef0321
+     - sign-off run without drc
+     - met (func, every corner)
+     - 0
+     - -29.9 ps at SS (shift), func met
+     - 0
+     - 0 after routing
+     - 4,622
+     - full_pass_4.rst

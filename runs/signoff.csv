@@ -1,18 +1,18 @@
 name,figure,value
 ddm_lane,bench_cycles,5065
 ddm_lane,bench_otuc_gbps,106.18
-ddm_lane,cell_area_um2,11358.5
+ddm_lane,cell_area_um2,11484.6
 ddm_lane,core_area_um2,17298.2
 ddm_lane,die_area_um2,17583.5
 ddm_lane,excepted_endpoints,0
 ddm_lane,exceptions,4
-ddm_lane,hold_slack_ns,0.00301
+ddm_lane,hold_slack_ns,-0.008976
 ddm_lane,period_ns,1.176
-ddm_lane,power_mw,29.7401
-ddm_lane,setup_slack_ns,0.005632
+ddm_lane,power_mw,30.199
+ddm_lane,setup_slack_ns,0.0202
 ddm_lane,synth_cells,65563
 ddm_lane,timed_endpoints,47876
-ddm_lane,wire_length_um,396281
+ddm_lane,wire_length_um,401440
 ddm_top,bench_capacity_gbps,136.05
 ddm_top,bench_cycles,5065
 ddm_top,bench_otuc_gbps,106.18
