@@ -272,7 +272,9 @@ Faults found later
        has a line of SLVT BUFx4 (SS-to-FF ratio about 1.8) sized from its own hold slack, and
        the rx budgets are shared out again between the levels (specification, Budgets). At the
        lane's tree stage the lines took 25 to 29 stages an input and rx setup kept 23.3 ps.
-     - run record Fourth full pass (lane tree and top tree stages)
+     - run record Fourth full pass: the lane's rx inputs meet setup (+20.2 ps at SS) and hold,
+       and the top's functional timing is met at every corner, flat as well; insertion is
+       630.6 ps, still over 595
    * - P7
      - In shift, hold missed by 409.2 ps at SS into the synchronizers' first stages, removal by
        144.6 ps at the buffer reset synchronizer, and the scan entry flops stood 654.6 ps from
@@ -287,31 +289,34 @@ Faults found later
        flops' D inputs, which scan_en deselects; the own check ``first_stages`` holds the
        netlist to that and fails on a bad netlist (tests/cases). The chain on the clk_dsp side
        stays, since the top's registers need about 270 ps beyond their own tree in both modes.
-     - run record Fourth full pass (top tree stage); own check first_stages
+     - run record Fourth full pass: shift hold -29.9 ps at SS (from -409.2) on held data into
+       scan flops' D inputs, still open; own check first_stages
    * - P8
      - clk_otn's tree is the tree builder's own: insertion 415.0 ps (at most 350), skew 106.2 ps,
        29 clock pins over 60 ps of slew at TT (up to 189.95 ps), and the SRAM read clocks lead
        their launching flops by only 11.7 ps at FF, where R9 asks for 25.
      - moderate
-     - Partly fixed: the tree is now built to 50 ps of slew at SS. A spine along the strip
-       with leaves held to the slew target, and read clocks hung at the depth that gives 25 ps
-       at FF, are still to be built.
+     - Partly fixed: the tree is now built to 50 ps of slew at SS, and its skew came to
+       61.1 ps; insertion is 371.1 ps. A spine along the strip, and read clocks hung at the
+       depth that gives 25 ps at FF, are still to be built.
      - run record Fourth full pass
    * - P9
      - The top grid dropped 7.48% on VSS and 3.71% on VDD (at most 2.5% at the top). A probe of
        the grid stage with the SRAMs at 1.5 mW put the worst at the lanes' supply pins, 3.57% on
        VSS at u_lane0 and 2.88% on VDD at u_lane7.
      - serious
-     - See the specification's Power grid derivation and the run record.
-     - run record Fourth full pass (grid probe)
+     - Four M8 and M9 straps every 10 um and an M7 pair over each SRAM (specification, Power
+       grid). The grid-stage probe reads 1.62% on VSS and 1.11% on VDD.
+     - run record Fourth full pass (grid probe); the top's sign-off ir check is still to run
    * - P10
      - After routing, 5 pins in the lane and 51 at the top stood over the 320 ps slew limit at
        SS, and clock pins over 60 ps at TT, because repair aimed at the limits themselves and
        the engineering change stage can only swap threshold-voltage flavors.
      - moderate
      - Repair now aims 20% under the slew limit and 10% under the capacitance limit, and the
-       trees aim at 50 ps at SS. Buffering in the engineering change stage, with an incremental
-       route, is still open.
+       trees aim at 50 ps at SS. The lane's electrical check passes, and the top has 2 pins
+       over (from 51). Buffering in the engineering change stage, with an incremental route,
+       is still open.
      - run record Fourth full pass
    * - P11
      - The lane's Liberty views read the rx inputs 54 ps better at SS (setup) and 30 ps better at
@@ -321,7 +326,8 @@ Faults found later
        not its checks. Each input check of the views now takes the difference between its
        slack with and without the lane's derates (+56 ps at SS and +26 to +28 ps at FF on
        rx_amp[0] of the third pass's lane).
-     - the third pass's lane views written again; flat timing in run record Fourth full pass
+     - run record Fourth full pass: flat timing meets functional setup and hold at SS and TT
+       (+5.9 ps and +18.0 ps at SS)
    * - P12
      - The functional SDC bounded every crossing by its source period: the read Gray pointer
        from clk_otn into clk_dsp got 1,428 ps, more than the 1,176 ps that keeps its bits

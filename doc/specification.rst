@@ -810,6 +810,50 @@ them, and its 6.9 um strip then had to hold nearly all the logic at close to 100
 Lanes route M1 to M6 with their power pins on M6. The top routes M1 to M7, and M8 and M9
 carry power only.
 
+Power grid
+~~~~~~~~~~
+
+The top holds its static drop to 2.5% of the 0.70 V typical supply (17.5 mV) on each rail,
+and we aim at about 2.0%. A lane draws 29.7 mW (42.4 mA per rail) and an SRAM 1.5 mW
+(2.1 mA), so each rail carries about 374 mA from its bumps, VDD on the odd multiples of 25 um
+and VSS on the even ones. The drop is taken as the IR solver sees it, with a lane's current
+drawn at the middle of its M6 supply pins, so a lane's 42.4 mA must cross M8 from the nearest
+bump column to the lane's middle. Each net therefore has two 1.48 um straps in every 10 um on
+M8 and M9 (1.35 ohm/sq each way, 0.98 ohm/sq in x over a lane with its own M6 pins beside
+them), so that every bump line lies on a strap of its net. M7 keeps 0.544 um straps every
+10.8 um, since it is the top's only vertical signal layer over the lanes, and each SRAM has an
+M7 pair from its M6 straps to M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Level (VSS, lane 0)
+     - Path and resistance
+     - Current
+     - Expected drop
+   * - Bump to M7 (M8, M9)
+     - 15.4 um from the bump column: 0.98 ohm/sq over the 78 um lane pitch, 0.19 ohm, and
+       about 0.15 ohm of spreading from each 16 um pad
+     - 29 mA
+     - 8.4 mV
+   * - M8 to the lanes' pins (V7, M7, V6)
+     - M7 at 0.74 ohm/um between M8 straps 2.5 and 7.5 um apart, 25 V6 crossings of 28 cuts
+     - about 15 mA
+     - 1.4 mV
+   * - Along the lanes' M6 pins
+     - up to 1.1 um from a pin's middle to the nearest strap, 25 pins in parallel
+     - 42.4 mA
+     - at most 2.5 mV
+   * - SRAM column
+     - M4 bars onto M5, M6 every 5.4 um, the M7 pair, M8 within 7.5 um
+     - 2.1 mA
+     - under 1 mV
+
+That is about 12 mV, 1.7%, on VSS, the worse rail since its first bump row is 50 um in. The
+grid-stage probe (``make ir-probe-top``) reads 1.62% on VSS and 1.11% on VDD (run record
+Fourth full pass); a lane adds its own 0.13% inside.
+
 Clock trees
 -----------
 
