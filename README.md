@@ -70,7 +70,7 @@ design review.
 | Lane starting utilization, 58% | 58.7% | own script |
 | Top starting utilization, 52% of its free area | 26.2% (open, design review P1 and P13) | own script |
 | Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,583 um2; 187,930 um2 (open) | sign-off goals |
-| IR drop, 0.5% in a lane and 2.5% at the top | lane: see run record; top grid probe 1.62% and 1.11% | lane sign-off run; grid probe |
+| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.12% and 0.13%; top grid probe 1.62% and 1.11% (the top's sign-off ir check not yet run) | lane sign-off run; grid probe |
 | Placed cells, about 223,000 planned (an estimate) | lane 66,959 and top 28,178 at placement, 563,850 together | flow reports |
 
 ## Building and testing
