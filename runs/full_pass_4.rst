@@ -322,11 +322,25 @@ Project's own scripts
      - 24 of 24 chains
      - see below
    * - Flat timing, func
-     - 
-     - setup +5.9 ps at SS and +202.7 ps at TT, hold +18.0 ps at SS and +16.2 ps at TT
+     -
+     - setup +5.9 ps at SS, +202.7 ps at TT, +268.1 ps at FF; hold +18.0 ps at SS, +16.2 ps at
+       TT, -8.6 ps at FF (open, the lanes' normalize_turn registers)
    * - Flat timing, shift
-     - 
-     - hold -29.9 ps at SS and -41.3 ps at TT
+     -
+     - setup met; hold -29.9 ps at SS, -41.3 ps at TT, -48.5 ps at FF (open)
+   * - SRAM clocks' lead at FF (25 ps)
+     -
+     - -2.7 ps, g_buffer[7] odd read clock behind ren_odd_reg (open)
+   * - Scan shift through every chain
+     - 24 of 24
+     - 204 of 204, 99,422 flops
+   * - First stages behind the shift false paths
+     -
+     - 170, each off the chains and read only by scan flops that scan_en selects
 
-Flat timing now agrees with the top's timing on the lanes' views in func at SS, where the
-third pass differed by 54 ps of setup and 30 ps of hold (design review P11).
+Flat timing now agrees with the top's timing on the lanes' views in func at SS and TT, where
+the third pass differed by 54 ps of setup and 30 ps of hold (design review P11). At FF it
+misses hold by 8.6 ps on the lanes' own three late registers, a few ps worse than the lane
+alone, as the third pass had also seen. One SRAM read clock now trails its launching register
+by 2.7 ps at FF: the clk_otn tree changed with its slew target, and the read clocks still hang
+three levels above the leaves (design review P8).

@@ -61,6 +61,9 @@ design review.
 | Mutants caught, 26 of 30 and 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 17 of 20 | sign-off runs |
 | Lane setup and hold, every mode and corner | setup met (rx +20.2 ps at SS); hold -9.0 ps at FF on 3 endpoints (open) | lane sign-off run |
 | Top setup and hold, func | met at SS, TT and FF | top sign-off run |
+| Flat timing across the hierarchy, every mode and corner | func setup met everywhere, hold met at SS and TT, -8.6 ps at FF (the lanes' late registers); shift hold -29.9 to -48.5 ps (open) | own script |
+| SRAM clock pins at least 25 ps ahead of their launching flops at FF (design review R9) | the worst read clock 2.7 ps behind (open) | own script |
+| Scan shift through every chain | lane 24 of 24, top 204 of 204 (99,422 flops) | own script |
 | Top hold, shift | -29.9 ps at SS, -41.3 ps at TT, -48.5 ps at FF (open) | top sign-off run |
 | Lane clock tree, skew 80 ps at SS | insertion 385.0 ps from the lane pin, skew 94.5 ps (open) | own script |
 | clk_dsp at most 595 ps to any lane flop, 80 ps skew in the top, 100 ps across | 630.6 ps, 436.6 ps (open) | own script |
