@@ -270,7 +270,10 @@ since the slew misses of the third pass are gone. The second run's checks:
    * - drc, lvs, routing, grid, gatesim, equiv, crossings, bench, coverage, power
      - passed (drc on 38 of the die's 189 windows)
 
-The top's sign-off run (``--only`` every check but drc, 8 cores, ``--record``) reported:
+The top's sign-off run (``--only`` every check but drc, 8 cores, ``--record``) had reported the
+checks below when the session ended and the run was stopped. Its ir, power, clocks, routing,
+lvs, gatesim, coverage, mutants, levels and record checks did not report, and it wrote no
+figures to runs/signoff.csv, whose top rows are still the third pass's.
 
 .. list-table::
    :header-rows: 1

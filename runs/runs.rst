@@ -201,7 +201,7 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - full_pass_4.rst
    * - Fourth full pass, top
      - 9ef0321
-     - sign-off run without drc
+     - sign-off run without drc, stopped before ir and clocks
      - met (func, every corner)
      - 0
      - -29.9 ps at SS (shift), func met

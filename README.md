@@ -21,8 +21,10 @@ constraints for both modes and the flow from synthesis to GDS, with `make signof
 `make handoff`, are in place at full size. The figures below come from the run Fourth full
 pass (flow inputs of commit 9ef0321, with the final stage and the top's crossing list of
 commit 3560038): the lane went through the flow from its floorplan and had a full sign-off
-run, and the top went through it from synthesis and had a sign-off run of every check but
-`drc`, which takes most of a top run and was left for the next. Every open item stands in
+run, and the top went through it from synthesis to GDS. The top's sign-off run, started with
+every check but `drc`, had reported lock, design, equiv, parasitics, electrical, slack,
+placement, corners, crossings, grid and bench when the session ended; its ir, power, clocks,
+routing, lvs, gatesim, coverage, mutants and levels checks did not report and are still to run. Every open item stands in
 signoff/pending with its figure and cause, and the specification's design review lists the
 faults behind them.
 
@@ -57,8 +59,8 @@ design review.
 | OTUC throughput at line rate, at least 105.26 Gb/s | 106.18 Gb/s | bench `test=workload`, both levels' sign-off runs |
 | Capacity over a full-rate burst, at least 136 Gb/s | 136.05 Gb/s | bench `test=capacity`, top sign-off run |
 | Bench runs pass | 17 of 17 at the top, 8 of 8 at the lane | sign-off runs |
-| Coverage, 90% of lines and branches | top 99.8% and 100%, lane 100% and 100% | sign-off runs |
-| Mutants caught, 26 of 30 and 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 17 of 20 | sign-off runs |
+| Coverage, 90% of lines and branches | top 99.8% and 100% (RTL of 88c5431, `--only` run), lane 100% and 100% | sign-off runs |
+| Mutants caught, 26 of 30 and 14 of 20 in control | top 29 of 30 and 19 of 20 (RTL of 88c5431, `--only` run), lane 28 of 30 and 17 of 20 | sign-off runs |
 | Lane setup and hold, every mode and corner | setup met (rx +20.2 ps at SS); hold -9.0 ps at FF on 3 endpoints (open) | lane sign-off run |
 | Top setup and hold, func | met at SS, TT and FF | top sign-off run |
 | Flat timing across the hierarchy, every mode and corner | func setup met everywhere, hold met at SS and TT, -8.6 ps at FF (the lanes' late registers); shift hold -29.9 to -48.5 ps (open) | own script |
@@ -73,7 +75,7 @@ design review.
 | Lane starting utilization, 58% | 58.7% | own script |
 | Top starting utilization, 52% of its free area | 26.2% (open, design review P1 and P13) | own script |
 | Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,583 um2; 187,930 um2 (open) | sign-off goals |
-| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.12% and 0.13%; top grid probe 1.62% and 1.11% (the top's sign-off ir check not yet run) | lane sign-off run; grid probe |
+| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.12% and 0.13%; top grid probe 1.62% and 1.11% (the top's sign-off ir check did not report) | lane sign-off run; grid probe |
 | Placed cells, about 223,000 planned (an estimate) | lane 66,959 and top 28,178 at placement, 563,850 together | flow reports |
 
 ## Building and testing
