@@ -140,20 +140,29 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.key
 	@$(call openroad_run,flow/route.tcl,5_route)
 	@cat $(BUILD)/$*/route_summary.rpt
 
-# Engineering change on the routed database (flow/eco.tcl), on the macros' final views: threshold-voltage
-# swaps for setup, hold and slew, which move no wire
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/$*.eco.cfg.tcl $(LATE_COMMON) $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
+# Engineering change on the routed database (flow/eco.tcl), on the macros' final views: flavor swaps, clock
+# tree repairs, slew and hold buffers, with the changed nets routed again. At the top a session on the scan
+# shift constraints first lists the hold misses that only shift has, for the functional session to mend.
+ECO_MODES_ddm_lane := func
+ECO_MODES_ddm_top := shift func
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/$*.eco.cfg.tcl $(LATE_COMMON) constraints/$*_shift.sdc $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
 $(BUILD)/%/5_eco.key: FORCE $(BUILD)/%/5_route.odb $$(call final_corner_libs,$$*) $$(FINAL_LEFS_$$*)
-	$(call write_key,$(ECO_INPUTS),$(call level_env,$*) $(call corner_env,$(FINAL_LIBS_$*)))
+	$(call write_key,$(ECO_INPUTS),$(ECO_MODES_$*) $(call level_env,$*) $(call corner_env,$(FINAL_LIBS_$*)))
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.key
 	@for lef in $(filter-out $(FINAL_LEFS_$*),$(MACRO_LEFS_$*)); do \
 	  final=$$(for f in $(FINAL_LEFS_$*); do [ "$$(basename $$f)" = "$$(basename $$lef)" ] && echo $$f; done); \
 	  [ -n "$$final" ] || { echo "$*: no final view for $$lef"; exit 1; }; \
 	  cmp -s $$lef $$final || { echo "$*: $$lef and $$final differ; the level must be rebuilt on the final view"; exit 1; }; \
 	done
-	@$(call openroad_run,flow/extract.tcl,5_extract)
-	@export $(call corner_env,$(FINAL_LIBS_$*)); $(call openroad_run,flow/eco.tcl,5_eco)
-	@rm -f $(BUILD)/$*/5_route_extracted.spef
+	@rm -f $(BUILD)/$*/eco_summary.rpt $(BUILD)/$*/eco_shift_hold.txt
+	@export ECO_INPUT=$(BUILD)/$*/5_route.odb ECO_OUTPUT=$@ ECO_SPEF=$(BUILD)/$*/5_route_extracted.spef; \
+	$(call openroad_run,flow/extract.tcl,5_extract); \
+	export $(call corner_env,$(FINAL_LIBS_$*)); \
+	for mode in $(ECO_MODES_$*); do \
+	  export ECO_MODE=$$mode; $(call openroad_run,flow/eco.tcl,5_eco_$$mode); \
+	  cat $(BUILD)/$*/eco_$$mode.rpt >> $(BUILD)/$*/eco_summary.rpt; \
+	done; \
+	rm -f $$ECO_SPEF
 	@cat $(BUILD)/$*/eco_summary.rpt
 
 FINAL_INPUTS = flow/final.tcl $(LATE_COMMON) $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_eco.odb

@@ -1,33 +1,72 @@
-# Engineering change on the routed database: threshold-voltage swaps, timed on the block's own extracted
-# wires. A cell on a failing path takes the faster or slower flavor of the same footprint, so that no wire
-# moves and no net is routed again:
-# 1. setup at SS: cells of each failing path, hold cells first, take a faster flavor;
-# 2. hold at FF: cells of each failing path take a slower flavor;
-# 3. slew at SS: the driver of each pin over the limit, less the settings' margin, takes a faster flavor.
-# A swap stands only if the other corner's check through the cell keeps its target.
-# Repairs that add cells (hold buffers, slew repair, a buffer for far clock pins) need the changed nets
-# routed again. This router, given the routed database with those nets' wires removed, assigned tracks
-# to every net and ran its first iteration at the pace of a full route (about 35 minutes on the lane), so
-# they are left to the stages before the route.
+# Engineering change on the routed database, timed on the block's own extracted wires. A session reads one
+# mode's constraints (ECO_MODE).
+# shift: lists the endpoints that miss hold in scan shift, with the delay each needs at each corner, and
+#        changes nothing. All three trees run on clk_test there, so paths between them get hold checks that
+#        the functional mode does not have.
+# func:  1. setup at SS and hold at FF by threshold-voltage swaps, which move no wire;
+#        2. the clock tree: a register's clock pin far from its leaf buffer moves to the nearest leaf of the
+#           same tree that is no later, a tree wire slower than the settings allow gets a repeater, and the
+#           clock pins that the settings name get a buffer each;
+#        3. slew: the drivers of pins near the limit take a faster flavor, and where the settings ask,
+#           repair_design buffers what is left;
+#        4. hold: delay cells ahead of each endpoint that the shift session listed, then hold buffers from
+#           repair_timing where functional hold still misses.
+#        Cells that are new or changed in size are legalized with every other cell held in place; the nets
+#        whose pins changed lose their wires, and the global and detailed routers route them again, once.
 set corners {ss tt ff}
 source flow/corners.tcl
 source flow/stage_report.tcl
 source flow/$design.cfg.tcl
 source flow/$design.route.cfg.tcl
 source flow/$design.eco.cfg.tcl
-load_design $out/5_route.odb
+set mode $::env(ECO_MODE)
+if {$mode ni {func shift}} { error "ECO_MODE $mode: the modes are func and shift" }
+set shift_list $out/eco_shift_hold.txt
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
 set_dont_use $dont_use
-set summary [open $out/eco_summary.rpt w]
+set block [ord::get_db_block]
+set summary [open $out/eco_$mode.rpt w]
 
 # Parasitics of the routed wires, extracted in a session of its own (flow/extract.tcl), so that the
-# database written here keeps the router's wires.
-set spef $out/5_route_extracted.spef
+# database written here keeps the router's wires. Nets made or changed here have none until the final
+# stage extracts them.
 foreach corner $corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-puts $summary "$design engineering change, on the routed database's extracted parasitics"
+puts $summary "$design engineering change in $mode mode, on the routed database's extracted parasitics"
 puts $summary "  before:"
 report_slack $summary
+
+# Shift: the hold misses within the margin, and the delay that each endpoint needs at each corner (ps)
+if {$mode eq "shift"} {
+  set needs [dict create]
+  foreach corner $corners {
+    foreach end [find_timing_paths -scenes $corner -path_delay min -slack_max $eco_hold_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      dict set needs [get_full_name [$end pin]] $corner [expr {$eco_hold_margin - [sta::time_sta_ui [$end slack]]}]
+    }
+  }
+  set channel [open $shift_list w]
+  dict for {pin by_corner} $needs {
+    puts $channel [list $pin {*}[lmap corner $corners { expr {[dict exists $by_corner $corner] ? [dict get $by_corner $corner] : 0.0} }]]
+  }
+  close $channel
+  puts $summary [format "  hold in shift: %d endpoints within %.1f ps, listed for the functional session" [dict size $needs] $eco_hold_margin]
+  close $summary
+  exit
+}
+
+# Routing layers as in the global route stage. From here the incremental global router follows each
+# change to the database.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # The faster or slower flavor of a cell, where the kit has one: R, L and SL, from slow to fast.
 proc vt_neighbour {master direction} {
@@ -117,17 +156,6 @@ proc swap_paths {corner delay target direction other_corner other_delay other_ta
   }
   return [list $swaps $unmet [llength $paths]]
 }
-set vt_summary {}
-if {[info exists eco_setup_target]} {
-  lassign [swap_paths ss max $eco_setup_target faster ff min $eco_hold_target] swaps unmet ends
-  lappend vt_summary [format "  setup at SS: %d swaps to a faster flavor on %d endpoints under %.1f ps, %d still under" \
-    $swaps $ends $eco_setup_target $unmet]
-  lassign [swap_paths ff min $eco_hold_target slower ss max $eco_setup_target] swaps unmet ends
-  lappend vt_summary [format "  hold at FF: %d swaps to a slower flavor on %d endpoints under %.1f ps, %d still under" \
-    $swaps $ends $eco_hold_target $unmet]
-}
-
-
 # 3. Slew at SS. Pins within the margin of the Liberty limit are found from report_check_types, whose
 # violators are read with the limit lowered by the margin.
 proc swap_slew {margin hold_target} {
@@ -172,14 +200,393 @@ proc swap_slew {margin hold_target} {
   }
   return [list $swaps [dict size $drivers] $unmet]
 }
-if {[info exists eco_slew_margin]} {
-  lassign [swap_slew $eco_slew_margin $eco_hold_target] swaps drivers unmet
-  lappend vt_summary [format "  slew at SS: %d swaps to a faster flavor on %d drivers within %d%% of the limit, %d left as they were" \
-    $swaps $drivers $eco_slew_margin $unmet]
+set steps {}
+if {$mode eq "func" && [info exists eco_setup_target]} {
+  lassign [swap_paths ss max $eco_setup_target faster ff min $eco_hold_target] swaps unmet ends
+  lappend steps [format "  setup at SS: %d swaps to a faster flavor on %d endpoints under %.1f ps, %d still under" \
+    $swaps $ends $eco_setup_target $unmet]
+  lassign [swap_paths ff min $eco_hold_target slower ss max $eco_setup_target] swaps unmet ends
+  lappend steps [format "  hold at FF: %d swaps to a slower flavor on %d endpoints under %.1f ps, %d still under" \
+    $swaps $ends $eco_hold_target $unmet]
 }
 
-foreach line $vt_summary { puts $summary $line }
-write_db $out/5_eco.odb
-puts $summary "  after:"
+# Cells and nets as they stand after the swaps, which keep every cell's footprint
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set masters_before [cell_masters]
+set pins_before [net_pins]
+
+# 2. Clock tree.
+# The tree builder clusters a register now and then with a leaf far from it (a leaf at one end of a lane
+# with one register at the other), and runs a leaf's input wire over 100 um with no repeater. The register
+# pins and the tree wires are read from the extracted timing; the edits are made in the database.
+proc inst_centre {inst} {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance_um {a b} {
+  return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+proc is_buffer {inst} {
+  return [string match BUF* [get_property $inst ref_name]]
+}
+# Latest rising arrival at a pin (ps)
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+# The pin where a tree starts: upstream through buffers to the first pin that is not a buffer's (a clock
+# gate, a multiplexer or the clock's port)
+proc tree_root {driver} {
+  while 1 {
+    set inst [$driver instance]
+    if {![is_buffer $inst]} { return [get_full_name $driver] }
+    set up [net_driver [get_pins -of_objects $inst -filter "direction == input"]]
+    if {$up eq ""} { return [get_full_name $driver] }
+    set driver $up
+  }
+}
+# Cells of a tree that the flow designed (a spine, trunks, balanced branches), which the repairs leave alone
+proc designed {inst} {
+  if {![info exists ::eco_clock_kept]} { return 0 }
+  set name [get_full_name $inst]
+  foreach pattern $::eco_clock_kept {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+# Clock pins of the flops, and of the latches too where the settings ask (eco_clock_latches)
+proc register_clock_pins {} {
+  set pins {}
+  set kinds [expr {[info exists ::eco_clock_latches] && $::eco_clock_latches ? {} : {-edge_triggered}}]
+  foreach pin [all_registers {*}$kinds -clock_pins] {
+    if {[string match *_ASAP7_75t_* [get_property [$pin instance] ref_name]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+set moved 0
+set repeaters 0
+if {$mode eq "func" && [info exists eco_clock_sink_distance]} {
+  # Leaf buffers by the root of their tree
+  set leaves [dict create]
+  set sinks {}
+  foreach pin [register_clock_pins] {
+    set driver [net_driver $pin]
+    if {$driver eq "" || ![is_buffer [$driver instance]] || [designed [$driver instance]]} continue
+    set name [get_full_name $driver]
+    if {![dict exists $leaves $name]} {
+      dict set leaves $name [list [tree_root $driver] [inst_centre [$driver instance]] [arrival $driver] $driver]
+    }
+    lappend sinks [list $pin $name]
+  }
+  set by_root [dict create]
+  dict for {name leaf} $leaves {
+    dict lappend by_root [lindex $leaf 0] $name
+  }
+  # A register pin farther than the setting from its leaf moves to the nearest leaf of the same root that
+  # lies within half that distance and whose output is no later than the pin's own arrival now
+  set moves {}
+  foreach sink $sinks {
+    lassign $sink pin name
+    lassign [dict get $leaves $name] root centre
+    set here [inst_centre [$pin instance]]
+    set far [distance_um $centre $here]
+    if {$far <= $eco_clock_sink_distance} continue
+    set best ""
+    set best_distance [expr {$eco_clock_sink_distance / 2.0}]
+    foreach other [dict get $by_root $root] {
+      if {$other eq $name} continue
+      lassign [dict get $leaves $other] - other_centre other_arrival
+      set near [distance_um $other_centre $here]
+      if {$near < $best_distance && $other_arrival <= [arrival $pin]} {
+        set best $other
+        set best_distance $near
+      }
+    }
+    if {$best eq ""} {
+      lappend steps [format "  clock: %s stays %.1f um from its leaf, with no nearer leaf of its tree that is no later" \
+        [get_full_name $pin] $far]
+      continue
+    }
+    lappend moves [list $pin [lindex [dict get $leaves $best] 3]]
+    lappend steps [format "  clock: %s moves from %s (%.1f um) to %s (%.1f um)" [get_full_name $pin] $name $far $best $best_distance]
+  }
+  foreach move $moves {
+    lassign $move pin driver
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+  }
+
+  # A repeater halfway along each tree wire into a buffer whose delay at SS is over the setting
+  set wires {}
+  set seen [dict create]
+  set frontier [dict values [dict map {name leaf} $leaves {lindex $leaf 3}]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      set inst [$driver instance]
+      set key [get_full_name $inst]
+      if {[dict exists $seen $key] || ![is_buffer $inst] || [designed $inst]} continue
+      dict set seen $key 1
+      set input [get_pins -of_objects $inst -filter "direction == input"]
+      set up [net_driver $input]
+      if {$up eq "" || [designed [$up instance]]} continue
+      set delay [expr {[arrival $input] - [arrival $up]}]
+      if {$delay > $eco_clock_wire_delay} { lappend wires [list $up $input $delay] }
+      lappend next $up
+    }
+    set frontier $next
+  }
+  set master [[ord::get_db] findMaster $clock_buffers]
+  foreach wire $wires {
+    lassign $wire up input delay
+    set from [inst_centre [$up instance]]
+    set to [inst_centre [$input instance]]
+    set buffer [odb::dbInst_create $block $master eco_clock_repeater$repeaters]
+    $buffer setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block eco_clock_net$repeaters]
+    $net setSigType CLOCK
+    set load [sta::sta_to_db_pin $input]
+    set old [$load getNet]
+    $load disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $load connect $net
+    lappend steps [format "  clock: repeater %s on %s to %s, %.1f ps and %.1f um at SS" [$buffer getName] \
+      [get_full_name $up] [get_full_name $input] $delay [distance_um $from $to]]
+    incr repeaters
+  }
+}
+
+# A buffer beside each clock pin that the settings name, which then drives that pin alone: a macro's clock
+# pin at the end of a shared net's wire sees that wire's slew
+if {$mode eq "func" && [info exists eco_clock_pin_buffers]} {
+  set master [[ord::get_db] findMaster $eco_clock_pin_buffer]
+  set index 0
+  foreach pin [get_pins $eco_clock_pin_buffers] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $master eco_pin_buffer$index]
+    $buffer setLocation [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block eco_pin_net$index]
+    $net setSigType CLOCK
+    set old [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend steps "  clock: buffer [$buffer getName] beside [get_full_name $pin]"
+    incr index
+  }
+}
+
+# 3. Slew at SS: flavor swaps, then buffers and sizes from repair_design for what is left within the margin
+if {$mode eq "func" && [info exists eco_slew_margin]} {
+  lassign [swap_slew $eco_slew_margin $eco_hold_target] swaps drivers unmet
+  lappend steps [format "  slew at SS: %d swaps to a faster flavor on %d drivers within %d%% of the limit, %d left as they were" \
+    $swaps $drivers $eco_slew_margin $unmet]
+  set_max_transition $eco_slew_limit [current_design]
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    set count [llength [get_cells *]]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    lappend steps [format "  slew at SS: repair_design %+d cells" [expr {[llength [get_cells *]] - $count}]]
+  }
+}
+
+# 4. Hold.
+# Delay cells ahead of each endpoint that misses hold in shift, one at a time until the data arrives late
+# enough at FF, the fastest corner, where the shift session found the largest need; a cell's delay is larger
+# at TT and SS. The functional timing of these paths is read after each cell.
+proc earliest_arrival {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+if {$mode eq "func" && [file exists $shift_list]} {
+  set channel [open $shift_list]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set master [[ord::get_db] findMaster $eco_shift_hold_cell]
+  if {$master eq "NULL"} { error "eco: no cell $eco_shift_hold_cell" }
+  set added 0
+  set short 0
+  set index 100000
+  foreach line $lines {
+    lassign $line name - - need
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set start [earliest_arrival $pin]
+    set cells 0
+    while {[earliest_arrival $pin] - $start < $need && $cells < $eco_shift_hold_cells} {
+      # Named as the hold repair names its buffers (hold and a number), which the hold-buffer reports count
+      while {[$block findInst hold$index] ne "NULL"} { incr index }
+      set cell [odb::dbInst_create $block $master hold$index]
+      $cell setLocation {*}[[$iterm getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      set net [odb::dbNet_create $block hold_net$index]
+      set old [$iterm getNet]
+      $iterm disconnect
+      [$cell findITerm A] connect $old
+      [$cell findITerm Y] connect $net
+      $iterm connect $net
+      # A cell that takes the endpoint's functional setup at SS below its target comes out again
+      if {[endpoint_slack $pin ss max] < $eco_setup_target} {
+        $iterm disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $iterm connect $old
+        break
+      }
+      incr cells
+    }
+    incr added $cells
+    if {[earliest_arrival $pin] - $start < $need} { incr short }
+  }
+  lappend steps [format "  hold in shift: %d delay cells on %d endpoints, %d still short of the need at FF" \
+    $added [llength $lines] $short]
+}
+if {[info exists eco_hold_margin]} {
+  set count [llength [get_cells *]]
+  if {[llength $hold_cells]} { unset_dont_use [get_lib_cells $hold_cells] }
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent -verbose
+  if {[llength $hold_cells]} { set_dont_use [get_lib_cells $hold_cells] }
+  lappend steps [format "  hold: repair_timing %+d cells, to a margin of %.1f ps" [expr {[llength [get_cells *]] - $count}] $eco_hold_margin]
+}
+
+# Legalize the new and resized cells with every other cell locked
+set masters_after [cell_masters]
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [dict get $masters_after $name]} {
+    incr free
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+# New and resized cells keep a gap of the settings' sites from their neighbours: a hold buffer placed against
+# a scan flop on the lane left that flop's SE pin without an access point, and the router stopped on it
+# (DRT-1231) after 40 minutes
+if {[info exists eco_cell_padding]} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [dict get $masters_after $name]} {
+      lappend padded [get_cells $name]
+    }
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left $eco_cell_padding -right $eco_cell_padding
+  }
+}
+detailed_placement {*}$legalize_arguments
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Route the nets whose pins changed.
+# The router keeps the access points that the full route found for the pins of unchanged cells, and a new
+# cell beside one can block them: on the lane the router then stopped 31 minutes in, on a net whose pins had
+# not changed (DRT-1231, a pin without access point). So the nets of every cell within the settings' halo
+# of a new or resized cell are routed again too, which gives their pins new access points.
+set pins_after [net_pins]
+set changed_nets [dict create]
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  dict set changed_nets $name 1
+}
+set halo_x [ord::microns_to_dbu [lindex $eco_route_halo 0]]
+set halo_y [ord::microns_to_dbu [lindex $eco_route_halo 1]]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [dict get $masters_after $name]} continue
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set near 0
+  foreach halo $boxes {
+    lassign $halo hx0 hy0 hx1 hy1
+    if {$x1 >= $hx0 && $x0 <= $hx1 && $y1 >= $hy0 && $y0 <= $hy1} { set near 1; break }
+  }
+  if {!$near} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed_nets [$net getName] 1
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+lappend steps [format "  routing: %d new or resized cells legalized, %d nets routed again (with those of %d cells beside them)" \
+  $free [dict size $changed_nets] $neighbours]
+global_route -end_incremental
+set route_arguments {}
+if {[info exists route_end_iteration]} {
+  lappend route_arguments -droute_end_iter $route_end_iteration
+}
+# The router keeps the access points of the full route for the pins of unchanged cells, and on the lane it
+# still stopped on a scan flop's SE pin far from any change, whose net it was routing again. Where the
+# settings ask, pin access runs again over every cell before the route.
+if {[info exists eco_pin_access] && $eco_pin_access} {
+  pin_access
+}
+# Should the router still stop on a pin without access point, that pin's net loses its wire too and the
+# route starts again, at most twice
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/eco_${mode}_drc.rpt -verbose 1 {*}$route_arguments]} message]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 2 || ![llength $pins]} { error $message }
+  foreach {- name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { error "eco: the router names a pin $name that the database does not hold" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend steps "  routing: $name had no access point, and its net is routed again"
+  }
+}
+lappend steps "  routing: [drt::detailed_route_num_drvs] violations after the detailed route"
+
+foreach line $steps { puts $summary $line }
+write_db $::env(ECO_OUTPUT)
+puts $summary "  after, with the changed nets' wires not yet extracted:"
 report_slack $summary
 close $summary

@@ -8,8 +8,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set_thread_count $::env(NUM_CORES)
-read_db $out/5_route.odb
+read_db $::env(ECO_INPUT)
 # The platform's rules hold one model, which serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route_extracted.spef
+write_spef $::env(ECO_SPEF)
