@@ -1,6 +1,12 @@
-# Static drop of the top's grid stage, fed at the bump points
+# Static drop of the top's grid, fed at the bump points, with each lane and SRAM at its stated power.
+# By default it reads the grid stage alone. With IR_INSTANCE_POWER, sign-off's power/instances.tsv of the
+# final database, each of the top's own cells draws its power from that report too, and with IR_LIMIT_PCT
+# each rail is judged against the limit (PASS or FAIL lines). Sign-off's own ir check cannot take each SRAM
+# at the specification's 1.5 mW: it adds its macro_mw to the SRAM Liberty's power (about 4.3 mW) and stops
+# on an adder below zero.
 proc fail {message} {
   puts "ir_probe: FAIL $message"
+  if {[info exists ::env(IR_LIMIT_PCT)]} { puts "FAIL ir_drop $message" }
   exit 1
 }
 
@@ -80,6 +86,39 @@ set total [expr {1e3 * ($lanes * $lane_power + $srams * $sram_power)}]
 puts [format "ir_probe: %d lanes at %.1f mW, %d SRAMs at %.1f mW, %.1f mW at %.2f V" \
   $lanes [expr {1e3 * $lane_power}] $srams [expr {1e3 * $sram_power}] $total $supply]
 
+# The top's own cells, at sign-off's power of each instance
+if {[info exists ::env(IR_INSTANCE_POWER)]} {
+  set report $::env(IR_INSTANCE_POWER)
+  if {![file readable $report]} { fail "cannot read $report" }
+  set channel [open $report]
+  if {[gets $channel header] < 0 || [lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+    fail "$report: the header is not sign-off's power/instances.tsv"
+  }
+  # The report prints names without the database's escapes
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+  set cells 0
+  set cell_power 0.0
+  while {[gets $channel row] >= 0} {
+    set fields [split $row \t]
+    set name [lindex $fields 0]
+    set watts [lindex $fields end]
+    if {[llength $fields] != 6 || ![string is double -strict $watts]} { fail "$report: cannot read the line '$row'" }
+    if {![dict exists $names $name]} { fail "$report names $name, which $database does not hold" }
+    set name [dict get $names $name]
+    if {[dict exists $loads $name] || $watts <= 0} continue
+    set_pdnsim_inst_power -inst $name -power $watts
+    dict set loads $name cell
+    incr cells
+    set cell_power [expr {$cell_power + $watts}]
+  }
+  close $channel
+  if {$cells == 0} { fail "$report gives no cell a power" }
+  puts [format "ir_probe: %d of the top's cells at %.1f mW from %s" $cells [expr {1e3 * $cell_power}] $report]
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
@@ -141,10 +180,10 @@ foreach net {VDD VSS} {
   }
   if {![file readable $voltages]} { fail "analyze_power_grid wrote no $voltages" }
 
-  # Only the lanes and SRAMs draw current, so the top's own cells are left out of the worst
+  # The worst of the instances that draw current
   set channel [open $voltages]
   gets $channel
-  set listed {lane 0 SRAM 0}
+  set listed {lane 0 SRAM 0 cell 0}
   while {[gets $channel row] >= 0} {
     lassign [split $row ,] inst terminal layer x y volts
     if {![dict exists $loads $inst]} continue
@@ -162,11 +201,20 @@ foreach net {VDD VSS} {
     fail "$voltages holds [dict get $listed lane] of $lanes lanes and [dict get $listed SRAM] of $srams SRAMs"
   }
 
-  set rail [lindex [lsort -real -index 0 -decreasing [list $worst(lane) $worst(SRAM)]] 0]
-  foreach {label entry} [list "worst" $rail "  lane" $worst(lane) "  SRAM" $worst(SRAM)] {
+  set classes [lmap class {lane SRAM cell} { expr {[info exists worst($class)] ? $class : [continue]} }]
+  set rail [lindex [lsort -real -index 0 -decreasing [lmap class $classes { set worst($class) }]] 0]
+  foreach {label entry} [list "worst" $rail {*}[concat {*}[lmap class $classes { list "  $class" $worst($class) }]]] {
     lassign $entry drop name x y
     puts [format "ir_probe: %s %-6s %5.2f %% %5.1f mV at %s (%.1f, %.1f)" \
       $net $label [expr {100 * $drop / $supply}] [expr {1e3 * $drop}] $name $x $y]
   }
+  if {[info exists ::env(IR_LIMIT_PCT)]} {
+    lassign $rail drop name
+    set percent [expr {100 * $drop / $supply}]
+    puts [format "%s ir_drop_%s %.2f%% %s%% (at %s)" [expr {$percent <= $::env(IR_LIMIT_PCT) ? "PASS" : "FAIL"}] \
+      $net $percent $::env(IR_LIMIT_PCT) $name]
+    if {$percent > $::env(IR_LIMIT_PCT)} { set failed 1 }
+  }
   unset worst
 }
+if {[info exists failed]} { exit 1 }

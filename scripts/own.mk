@@ -24,7 +24,7 @@ field = $(word $(1),$(subst -, ,$*))
 .PHONY: own own-lane own-top own-bad
 own: own-lane own-top
 own-lane: hold-buffers-lane clock-tree-lane cell-mix-lane scan-shift-lane
-own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top first-stages-top
+own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top first-stages-top ir-drop-top
 
 # Hold-buffer area of each level, with the hold slack of every corner and mode
 .PHONY: hold-buffers-lane hold-buffers-top
@@ -68,6 +68,16 @@ scan-shift-top:
 first-stages-top:
 	$(call own_check,env NETLIST=$(TOP_NETLIST) $(STA) -no_init -exit scripts/first_stages.tcl,$(OWN)/ddm_top/first_stages.log)
 
+# Static drop of the final top with each SRAM at the specification's 1.5 mW, the lanes at their sign-off
+# power and the top's cells at sign-off's power of each instance, fed at the bump points (flow/ir_probe.tcl).
+# It stands in for sign-off's ir check, which stops on an SRAM power adder below zero.
+IR_LIMIT_PCT := 2.5
+.PHONY: ir-drop-top
+ir-drop-top:
+	$(call own_check,env OUT_DIR=$(OWN)/ddm_top IR_DATABASE=$(BUILD)/ddm_top/6_final.odb \
+	  IR_INSTANCE_POWER=$(BUILD)/signoff/ddm_top/power/instances.tsv IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/ir_probe.tcl,$(OWN)/ddm_top/ir_drop.log)
+
 # The placed lane's netlist, for a shift before the final one exists
 $(OWN)/ddm_lane/3_place.v: $(BUILD)/ddm_lane/3_place.odb
 	@mkdir -p $(dir $@)
@@ -81,7 +91,7 @@ own_fails = if timeout $(OWN_TIMEOUT) $(1) > $(OWN)/cases/$(strip $(2)).log 2>&1
   for target in $(3); do grep -q "^FAIL $$target " $(OWN)/cases/$(strip $(2)).log || { echo "$(strip $(2)) missed $$target"; exit 1; }; done; \
   echo "$(strip $(2)) failed on its bad input as it should"
 
-.PHONY: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad first-stages-bad own-cannot-run
+.PHONY: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad first-stages-bad ir-drop-bad own-cannot-run
 own-bad: hold-buffers-bad clock-tree-bad cell-mix-bad flat-timing-bad scan-shift-bad first-stages-bad own-cannot-run
 
 hold-buffers-bad:
@@ -120,6 +130,13 @@ first-stages-bad:
 	@$(call own_fails,env DESIGN=first_stages_bad NETLIST=$(CASES)/first_stages_bad.v MACRO_LIBS= $(STA) -no_init -exit \
 	  scripts/first_stages.tcl,first_stages,first_stages)
 
+# The top's grid stage fed at one bump point a rail, in the die's south-west corner. It needs the built grid
+# stage, so it stays out of own-bad, which CI runs.
+ir-drop-bad: $(BUILD)/ddm_top/2_pdn.odb
+	@mkdir -p $(OWN)/cases
+	@$(call own_fails,env OUT_DIR=$(OWN)/cases IR_DATABASE=$< IR_SOURCES=$(CASES)/ir_one_bump.toml IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/ir_probe.tcl,ir_drop,ir_drop_VDD ir_drop_VSS)
+
 # Each check fails, and says so, when an input is missing or can't be read
 own-cannot-run:
 	@mkdir -p $(OWN)/cases
@@ -130,6 +147,8 @@ own-cannot-run:
 	@$(call own_fails,env TOP_NETLIST=$(OWN)/cases/missing.v $(STA) -no_init -exit scripts/flat_timing.tcl,missing_flat,flat_timing_func_ss)
 	@$(call own_fails,scripts/scan_shift.sh $(OWN)/cases/missing ddm_lane 24 clk_dsp $(OWN)/cases/missing.v,missing_scan,scan_shift)
 	@$(call own_fails,env NETLIST=$(OWN)/cases/missing.v $(STA) -no_init -exit scripts/first_stages.tcl,missing_first_stages,first_stages)
+	@$(call own_fails,env OUT_DIR=$(OWN)/cases IR_DATABASE=$(OWN)/cases/missing.odb IR_INSTANCE_POWER=$(OWN)/cases/missing.tsv \
+	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(OPENROAD) -no_init -exit -threads 1 flow/ir_probe.tcl,missing_ir,ir_drop)
 	@$(call own_fails,env DESIGN=hold_buffers_heavy NETLIST=$(CASES)/hold_buffers_heavy.v SPEF=$(CASES)/clock_tree_skewed.spef \
 	  SDC=$(CASES)/hold_buffers_heavy.sdc $(STA) -no_init -exit scripts/hold_buffers.tcl,foreign_spef,hold_buffers_ss_func)
 	@$(call own_fails,scripts/scan_shift.sh $(OWN)/cases/foreign_netlist scan_broken_chain 2 clk_dsp $(CASES)/flat_top.sdc, \
