@@ -119,7 +119,7 @@ LATE_SCRIPTS = $(LATE_COMMON) $(call all_corner_libs,$*)
 
 # The top's tree stage also reads the SRAM clock scripts
 CTS_SCRIPTS_ddm_top := flow/sram_clocks.tcl flow/clock_spine.tcl
-CTS_INPUTS = flow/cts.tcl flow/rx_delay.tcl $(CTS_SCRIPTS_$*) $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
+CTS_INPUTS = flow/cts.tcl flow/rx_delay.tcl flow/clock_repair.tcl $(CTS_SCRIPTS_$*) $(LATE_SCRIPTS) $(BUILD)/$*/3_place.odb
 $(BUILD)/%/4_cts.key: FORCE $(BUILD)/%/3_place.odb $$(call all_corner_libs,$$*)
 	$(call write_key,$(CTS_INPUTS),$(call level_env,$*) $(call corner_env,$(MACRO_LIBS_$*)))
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.key
@@ -145,7 +145,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.key
 # shift constraints first lists the hold misses that only shift has, for the functional session to mend.
 ECO_MODES_ddm_lane := func
 ECO_MODES_ddm_top := shift func
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/$*.eco.cfg.tcl $(LATE_COMMON) constraints/$*_shift.sdc $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/clock_repair.tcl flow/$*.eco.cfg.tcl $(LATE_COMMON) constraints/$*_shift.sdc $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
 $(BUILD)/%/5_eco.key: FORCE $(BUILD)/%/5_route.odb $$(call final_corner_libs,$$*) $$(FINAL_LEFS_$$*)
 	$(call write_key,$(ECO_INPUTS),$(ECO_MODES_$*) $(call level_env,$*) $(call corner_env,$(FINAL_LIBS_$*)))
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.key

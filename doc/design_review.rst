@@ -360,6 +360,45 @@ Faults found later
      - Open. A synchronizer stage without the asynchronous clear would make the assertion
        synchronous too.
      - not covered
+   * - P15
+     - The lane's tree builder clustered registers with leaves far from them: one register
+       86 um from its leaf (72.3 ps of clock-pin slew at TT, at most 60), and a leaf 113 um from
+       its parent with no repeater, whose six registers came 15.9 ps after every other register
+       of the lane. That leaf alone took the lane's skew to 94.5 ps (at most 80, 78.6 ps
+       without it) and left hold at FF 9.0 ps short on three of its registers (fourth full
+       pass).
+     - serious
+     - The clock-tree stage repairs the lane's tree on placement estimates, and the
+       engineering change stage again on the routed tree: a register pin more than 40 um
+       from its leaf moves to the nearest leaf of the same tree that is no later, and a tree
+       wire slower than 20 ps (tree stage) or 35 ps (routed, at SS) gets a repeater halfway;
+       hold buffers follow where hold still misses, and the changed nets are routed again
+       (specification, Clock trees).
+     - not covered yet: the stage's detailed route has not finished on either level (run
+       record Engineering change 1)
+   * - P16
+     - Each of the top's lane clock pins shared a net with two SRAM write clocks, 39 um of
+       strip wire from its spine buffer, and saw 64.5 to 82.8 ps of slew at TT (at most 60);
+       22 clock pins of the top were over the limit in all, the others registers at the end of
+       leaf wires of up to 145 um (fourth full pass).
+     - moderate
+     - A buffer of its own beside each lane pin, the same for all eight, and the tree repairs
+       of P15 at the top, which leave the spine, the SRAM clock buffers, the register delay
+       chain and the clk_test trunk and branches alone.
+     - not covered yet: the stage's detailed route has not finished on either level (run
+       record Engineering change 1)
+   * - P17
+     - In scan shift the three trees run on clk_test, and held configuration from clk_apb
+       registers into clk_dsp registers missed hold by 48.5 ps at FF on 148 endpoints (207
+       within 8 ps). A false path would need a proof that nothing captured there reaches a
+       register in shift, and these are scan flops on the chains.
+     - moderate
+     - A session on the shift constraints lists each endpoint and the delay it needs; the
+       functional session puts delay cells ahead of each, one at a time until the need at FF is
+       met, and takes a cell out again if the endpoint's functional setup at SS would fall
+       below its target.
+     - not covered yet: the stage's detailed route has not finished on either level (run
+       record Engineering change 1)
 
 Clock plan review
 -----------------

@@ -434,9 +434,10 @@ and west of their bump lines, so each bump line runs along the north or east edg
 strap rather than its centre. A bump pad centred on the line still covers the whole strap.
 
 The static IR drop is shared between the levels, since the drop inside a lane adds to the
-drop of the top's grid at the lane's pins. Each rail may drop 3% in all. The Third full pass
-judged the levels against an earlier split of 1.0% and 2.0%, and the table holds its figures
-against the present one.
+drop of the top's grid at the lane's pins. Each rail may drop 3% in all: 0.5% inside a lane and
+2.5% at the top (Bravoite-DDM specification, Power grid). The grid described above is the
+Third full pass's; the Fourth full pass has two 1.48 um M8 and M9 straps of each net in every
+10 um, and the specification's Power grid gives it.
 
 .. list-table::
    :header-rows: 1
@@ -449,23 +450,22 @@ against the present one.
      - Result
    * - ddm_lane
      - 0.5%
-     - 0.14%
+     - 0.12%
      - 0.13%
-     - met
+     - met (sign-off run, Fourth full pass)
    * - ddm_top
      - 2.5%
-     - 3.71%
-     - 7.48%
-     - open
+     - 1.11%
+     - 1.62%
+     - met by the own check; sign-off's check cannot run (below)
 
-The top's worst drop is at the SRAMs in the die's corners, g_buffer[7] odd at y 600.9 um for
-VDD and g_buffer[0] even at y 20.9 um for VSS. The specification takes 1.5 mW for each SRAM
-(Bravoite-DDM specification, Budgets). The sign-off run counts each SRAM at about 5.8 mW,
-since it adds the 1.5 mW to the power that the kit's SRAM Liberty already charges, so the
-figures above overstate the SRAMs' share (run record Third full pass, Top grid). A probe of
-the grid stage with each SRAM at 1.5 mW and each lane at 29.7 mW, without the top's cells,
-gave a worst drop of 3.57% on VSS and 2.88% on VDD, both at lanes, which is still over the
-top's share.
+The top's figures come from the own check ``make ir-drop-top`` on the Fourth full pass's final
+top, with each SRAM at the specification's 1.5 mW, each lane at 29.7 mW and the top's cells at
+sign-off's power of each instance; the worst points are at the lanes' supply pins, u_lane7 for
+VDD and u_lane0 for VSS (run record Engineering change 1). Sign-off's own ir check adds its
+SRAM figure to the 4.31 mW that the kit's SRAM Liberty charges, and refuses the adder of
+-2.8 mW that would bring each SRAM to 1.5 mW, so the top's ir item stays open with that
+reason.
 
 .. list-table::
    :header-rows: 1

@@ -852,7 +852,12 @@ M7 pair from its M6 straps to M8.
 
 That is about 12 mV, 1.7%, on VSS, the worse rail since its first bump row is 50 um in. The
 grid-stage probe (``make ir-probe-top``) reads 1.62% on VSS and 1.11% on VDD (run record
-Fourth full pass); a lane adds its own 0.13% inside.
+Fourth full pass); a lane adds its own 0.13% inside. On the final top, with the top's own
+cells at sign-off's power of each instance as well (10.1 mW), the own check
+``make ir-drop-top`` reads the same 1.62% and 1.11% (run record Engineering change 1).
+Sign-off's ir check cannot judge the top with the SRAMs at 1.5 mW: it adds its SRAM figure to
+the SRAM Liberty's own 4.31 mW and refuses the adder of -2.8 mW that would bring it there, so
+the own check stands in for it.
 
 Clock trees
 -----------
@@ -876,6 +881,19 @@ clk_otn enters at the middle of the east edge and runs along the strip to the 16
 clocks, the read staging and the output flops. clk_apb is a small tree at the north.
 The tree builder aims every clock pin at 50 ps of slew at SS, below the 60 ps allowed at
 TT, since slews grow on the routed wires.
+
+The lane's clock-tree stage, and the engineering change stage on the routed wires, repair
+what the tree builder leaves. The
+builder now and then clusters a register with a leaf at the other end of a lane, or runs a
+leaf's input wire over 100 um without a repeater: the lane's fourth pass had one register
+86 um from its leaf (72.3 ps of slew at TT) and six registers 15.9 ps after all others
+behind a 113 um leaf wire. A register pin more than 40 um from its leaf moves to the nearest
+leaf of the same tree that is no later, and a tree wire slower than 20 ps on placement
+estimates, or 35 ps at SS once routed, gets a repeater halfway. The parts of the top's trees that the flow builds itself (the spine, the
+SRAM clock buffers, the register delay chain and the clk_test trunk and branches) are left
+as they are. Each lane pin gets a buffer of its own beside it, the same for all eight: on
+the net that it shared with two SRAM write clocks, 39 um of strip wire from its spine buffer
+gave it 64.5 to 82.8 ps of slew at TT.
 
 clk_test reaches the scan entry flops and lockup latches of ddm_scan_io on its own early
 branch, and each of the three clock multiplexers on a branch of its own. In shift every tree

@@ -41,6 +41,18 @@ set summary [open $out/cts_summary.rpt w]
 puts $summary "$design clock tree, before repair"
 report_slack $summary
 
+# Tree repairs on placement estimates (flow/clock_repair.tcl): register pins far from their leaf move to a
+# near leaf of their tree, and slow tree wires get a repeater
+if {[info exists clock_repair_sink_distance]} {
+  source flow/clock_repair.tcl
+  foreach line [clock_repair $clock_repair_sink_distance $clock_repair_wire_delay $clock_buffers tree_repair \
+      [expr {[info exists clock_repair_kept] ? $clock_repair_kept : {}}] 0] {
+    puts $summary $line
+  }
+  detailed_placement {*}$legalize_arguments
+  estimate_parasitics -placement
+}
+
 # The rx inputs' delay lines, before any repair times them
 if {[info exists rx_delay_ports]} {
   source flow/rx_delay.tcl

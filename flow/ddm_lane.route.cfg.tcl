@@ -10,6 +10,13 @@ set clock_tree_arguments {}
 # Sign-off allows 60 ps at clock pins at TT, where slew is about 0.8 of SS. The third full pass, built to the
 # Liberty limit, left 2 pins at 103.6 ps at TT at the end of long leaf wires.
 set clock_slew_target 50
+# Tree repairs after the tree is built (flow/clock_repair.tcl). The fourth full pass's tree left a register
+# 86 um from its leaf and a 113 um leaf wire whose six registers came 15.9 ps after all others (skew 94.5 ps,
+# at most 80); on placement estimates that wire reads 26.8 ps at SS, and 66.8 ps once routed. A register
+# pin farther than this from its leaf moves to a near leaf (um), and a tree wire slower than this gets a
+# repeater halfway (ps).
+set clock_repair_sink_distance 40
+set clock_repair_wire_delay 20
 set setup_margin 0
 # Hold inside the lane reads 4 to 6 ps better alone than in the top's flat timing, and sign-off missed
 # hold by 1.0 ps at FF with a margin of 10

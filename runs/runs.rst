@@ -209,3 +209,24 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 0 after routing
      - 4,622
      - full_pass_4.rst
+   * - Engineering change 1, lane
+     - 9c6448e
+     - engineering change, before its detailed route finished (stopped three times)
+     - +20.2 (unchanged)
+     - 0
+     - met at FF in the session, before routing
+     - 
+     - 
+     - 
+     - eco_1.rst
+   * - Engineering change 1, top
+     - 9c6448e
+     - sign-off ``--only`` clocks, ir, crossings on the fourth pass; engineering change in its
+       detailed route
+     - 
+     - 
+     - -48.5 ps at FF (shift), 207 endpoints listed
+     - 
+     - 
+     - 
+     - eco_1.rst

@@ -20,29 +20,38 @@ The design is **not signed off**. RTL, testbench, reference model, model checkin
 constraints for both modes and the flow from synthesis to GDS, with `make signoff` and
 `make handoff`, are in place at full size. The figures below come from the run Fourth full
 pass (flow inputs of commit 9ef0321, with the final stage and the top's crossing list of
-commit 3560038): the lane went through the flow from its floorplan and had a full sign-off
-run, and the top went through it from synthesis to GDS. The top's sign-off run, started with
-every check but `drc`, had reported lock, design, equiv, parasitics, electrical, slack,
-placement, corners, crossings, grid and bench when the session ended; its ir, power, clocks,
-routing, lvs, gatesim, coverage, mutants and levels checks did not report and are still to run. Every open item stands in
-signoff/pending with its figure and cause, and the specification's design review lists the
-faults behind them.
+commit 3560038), and from the sign-off run with only `clocks`, `ir` and `crossings` on that
+pass's final top (run record Engineering change 1): the lane went through the flow from its
+floorplan and had a full sign-off run, and the top went through it from synthesis to GDS. Of
+the top's checks, lock, design, equiv, parasitics, electrical, slack, placement, corners,
+crossings, clocks, grid and bench have reported on that pass; ir cannot run (below); power,
+routing, lvs, drc, gatesim, coverage, mutants and levels are still to run on it. Every open
+item stands in signoff/pending with its figure and cause, and the specification's design
+review lists the faults behind them.
 
-The lane's sign-off run ended SIGNOFF OPEN, with slack and clocks open. The rx inputs now
-meet setup and hold at every corner through SLVT delay lines sized for each input, the lane's
-electrical check passes, and its views carry its derates on their input checks. Open: hold at
-FF by 9.0 ps on 3 dematcher endpoints behind a late clock leaf, and one clock pin at 72.3 ps
-of slew at TT (at most 60).
+The lane's sign-off run ended SIGNOFF OPEN, with slack and clocks open: hold at FF by 9.0 ps
+on 3 dematcher endpoints behind a late clock leaf, and one clock pin at 72.3 ps of slew at TT
+(at most 60). The rx inputs meet setup and hold at every corner, the lane's electrical check
+passes, and its views carry its derates on their input checks.
 
-The top's functional timing is met at every corner after its engineering change stage, with
-clk_dsp entering beside the root of the lanes' spine and the rx budgets shared out again
-between the levels (specification, Budgets). Open at the top: hold in shift across the
-configuration crossing (-29.9 ps at SS, -48.5 ps at FF, from -409.2 ps), two pins over the
-slew limit at SS (from 51), clock insertion (clk_dsp 630.6 ps against 595, clk_otn 371.1 ps
-against 350) and clk_dsp skew, the strip's utilization and the die-area goal (the output
-select is now an OR chain along the SRAM column, whose narrower strip has not been built), and
-the levels check, which waits for the lane. The grid stage's probe reads 1.62% and 1.11% of
-static drop (at most 2.5%).
+The top's functional timing is met at every corner, with clk_dsp entering beside the root of
+the lanes' spine. Open at the top: hold in shift across the configuration crossing (-29.9 ps
+at SS, -48.5 ps at FF), two pins over the slew limit at SS, 22 clock pins over the slew limit
+at TT (the eight lane pins and registers at the end of long leaf wires), clock insertion
+(clk_dsp 630.6 ps against 595, clk_otn 371.1 ps against 350) and clk_dsp skew, the strip's
+utilization and the die-area goal, and the levels check, which waits for the lane.
+
+The engineering change stage (flow/eco.tcl) now repairs the clock trees on the routed
+database, puts delay cells ahead of the endpoints that miss hold in shift, buffers slew and
+hold misses and routes the changed nets again (run record Engineering change 1). On the lane
+its tree repair meets hold at FF before routing; its detailed route stopped on a pin without
+access point in each of three attempts on the lane and one at the top, so no routed database
+carries these repairs yet.
+
+Sign-off's ir check refuses the locked SRAM power adder of -2.8 mW, which would take each
+SRAM to the specification's 1.5 mW from the 4.31 mW of the kit's SRAM Liberty, so the top's ir
+item is open with a 'tool:' reason. The own check `make ir-drop-top` stands in: 1.11% on VDD
+and 1.62% on VSS on the fourth pass's final top (at most 2.5%), with the SRAMs at 1.5 mW.
 
 ### RTL changes after the freeze
 
@@ -67,6 +76,8 @@ design review.
 | SRAM clock pins at least 25 ps ahead of their launching flops at FF (design review R9) | the worst read clock 2.7 ps behind (open) | own script |
 | Scan shift through every chain | lane 24 of 24, top 204 of 204 (99,422 flops) | own script |
 | Top hold, shift | -29.9 ps at SS, -41.3 ps at TT, -48.5 ps at FF (open) | top sign-off run |
+| Clock pins at most 60 ps of slew at TT | lane 72.3 ps on 1 of 11,880 (open); top 168.9 ps, 22 of 4,976 over (open) | lane sign-off run; top sign-off `--only` run |
+| SRAM power, 1.5 mW each | 4.31 mW each in sign-off's power report (open, see Status) | top sign-off `--only` run |
 | Lane clock tree, skew 80 ps at SS | insertion 385.0 ps from the lane pin, skew 94.5 ps (open) | own script |
 | clk_dsp at most 595 ps to any lane flop, 80 ps skew in the top, 100 ps across | 630.6 ps, 436.6 ps (open) | own script |
 | clk_otn at most 350 ps, 80 ps skew | 371.1 ps (open), 61.1 ps | own script |
@@ -75,7 +86,7 @@ design review.
 | Lane starting utilization, 58% | 58.7% | own script |
 | Top starting utilization, 52% of its free area | 26.2% (open, design review P1 and P13) | own script |
 | Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,583 um2; 187,930 um2 (open) | sign-off goals |
-| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.12% and 0.13%; top grid probe 1.62% and 1.11% (the top's sign-off ir check did not report) | lane sign-off run; grid probe |
+| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.12% and 0.13%; top 1.11% (VDD) and 1.62% (VSS) with the SRAMs at 1.5 mW (sign-off's ir check cannot take them at 1.5 mW, open) | lane sign-off run; own script on the fourth pass's final top |
 | Placed cells, about 223,000 planned (an estimate) | lane 66,959 and top 28,178 at placement, 563,850 together | flow reports |
 
 ## Building and testing
@@ -97,7 +108,8 @@ sites (`make sources-top`), runs `signoff run` on ddm_lane and then on ddm_top, 
 project's own scripts
 (`make own`): hold-buffer area, clock insertion and skew, SLVT share and utilization, flat
 timing of the top with its lanes, a scan shift through every chain, and the structure of the
-synchronizers' first stages that the shift SDC's false paths rest on. It runs for hours
+synchronizers' first stages that the shift SDC's false paths rest on, and the top's static drop
+with the SRAMs at 1.5 mW, which stands in for sign-off's ir check (`make ir-drop-top`). It runs for hours
 and stays outside CI. `SIGNOFF_CORES` sets the sign-off runs' cores, `SIGNOFF_ARGS=--record`
 has them write their figures to runs/signoff.csv for a new pass (without it their `record`
 check holds the figures to that file), and `LANE_VIEWS=early` builds the top up to its
@@ -110,6 +122,7 @@ Other targets: each stage of each level (`make synth-lane` through `make gds-lan
 `make LANE_VIEWS=early` builds the top up to its detailed route while the lane is routed,
 and `make synth-top` through `make gds-top`), `make check-floorplan-lane`
 and `make check-floorplan-top`, `make ir-probe-top` (static drop of the top's grid stage),
+`make ir-drop-bad` (the own ir check on a grid fed at one bump point a rail, which must fail),
 `make handoff` (each level's final database, GDS, LEF, Liberty and SPEF at each corner,
 netlist and SDC into build/handoff), `make own-lane`, `make own-top`, `make own-bad`,
 `make fourstate`, `make model-test`, and `make model`, which runs the Murphi models (outside
