@@ -230,3 +230,23 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 
      - 
      - eco_1.rst
+   * - Fifth full pass, lane (unfinished)
+     - c4be51c
+     - flow to the engineering change stage's detailed route, no sign-off run
+     - met (flow, global route)
+     - 0
+     - met at global route, after repair
+     - 
+     - 0 after the detailed route
+     - 
+     - full_pass_5.rst
+   * - Fifth full pass, top (unfinished)
+     - c4be51c
+     - flow to detailed route on early lane views, no sign-off run
+     - met (func, flow, global route)
+     - 0
+     - -9.9 ps at FF on clk_test (5 endpoints, global route)
+     - 
+     - 
+     - 
+     - full_pass_5.rst

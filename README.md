@@ -48,6 +48,12 @@ its tree repair meets hold at FF before routing; its detailed route stopped on a
 access point in each of three attempts on the lane and one at the top, so no routed database
 carries these repairs yet.
 
+A fifth full pass from an empty build, with the lane's tree repairs in its tree stage, was
+routed on the lane (0 violations) and globally routed on the top when its session ended; it
+has no sign-off run yet and the figures in this README do not come from it (run record Fifth
+full pass). The engineering change stage's route on that lane passed the point where the
+earlier attempts stopped.
+
 Sign-off's ir check refuses the locked SRAM power adder of -2.8 mW, which would take each
 SRAM to the specification's 1.5 mW from the 4.31 mW of the kit's SRAM Liberty, so the top's ir
 item is open with a 'tool:' reason. The own check `make ir-drop-top` stands in: 1.11% on VDD
