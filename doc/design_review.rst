@@ -372,9 +372,8 @@ Faults found later
        ``test=reset_otn``). A change after the RTL freeze.
      - bench ``test=reset_edge``, which drops rst_otn_n and rst_apb_n from 1 ps to nearly a
        period ahead of an edge and checks that otuc_valid and apb_pready are not reset at that
-       edge; it fails on the earlier synchronizer. The gate-level runs from random starts now
-       fail at the first edge, since the output stage holds its power-up value until then and
-       the buffer logic's assertions read a released reset (open, run record Sixth full pass)
+       edge; it fails on the earlier synchronizer. The gate-level runs from random starts then
+       failed at the first edge (P20)
    * - P15
      - The lane's tree builder clustered registers with leaves far from them: one register
        86 um from its leaf (72.3 ps of clock-pin slew at TT, at most 60), and a leaf 113 um from
@@ -440,6 +439,17 @@ Faults found later
        stage.
      - the lane's global route of the sixth pass, run again with the change (run record
        Sixth full pass); no detailed route yet
+   * - P20
+     - After the change of P14 every gate-level run of the lane from a random start failed at
+       the first edge: the assertion of the top's write tracking that both SRAMs of a lane are
+       never written in one cycle fired at 1 ns. The synchronizer's output stage holds its
+       power-up value until the first edge after the pin falls, so the buffer logic read a
+       released reset while the lane's write registers held random values.
+     - minor
+     - Every invariant of the RTL is judged only once its reset has been seen low at a clock
+       edge. The flag and the invariants are simulation code outside synthesis.
+     - sign-off's gate-level runs of the lane on the sixth pass's netlists, which pass (a
+       --only run, with the pending row still in place); the top's in the next full pass
 
 Clock plan review
 -----------------

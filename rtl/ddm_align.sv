@@ -237,11 +237,22 @@ module ddm_align (
     end
   end
 
-  // Invariants
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pin_rst_n && !flush && match_valid && state != HUNT) begin
+    if (reset_seen && rst_n && pin_rst_n && !flush && match_valid && state != HUNT) begin
       assert (block_index <= sf_blocks);
     end
   end
+`endif
 
 endmodule

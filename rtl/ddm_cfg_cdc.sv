@@ -164,12 +164,23 @@ module ddm_cfg_cdc (
       end
     end
 
+    // Judged once a reset has acted (design review P14)
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk_apb)
+      if (!sender_rst_n[side])
+        reset_seen <= 1'b1;
+
     always @(posedge clk_apb) begin
-      if (sender_rst_n[side] && state == IDLE) begin
+      if (reset_seen && sender_rst_n[side] && state == IDLE) begin
         assert (!ack[side])
           else $error("acknowledge high while the sender is idle");
       end
     end
+`endif
   end
 
   // clk_dsp receiver
@@ -285,12 +296,23 @@ module ddm_cfg_cdc (
     end
   end
 
-  // Invariants
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic cfg_reset_seen;
+
+  initial cfg_reset_seen = 1'b0;
+
+  always @(posedge clk_apb)
+    if (!cfg_rst_n)
+      cfg_reset_seen <= 1'b1;
+
   always @(posedge clk_apb) begin
-    if (cfg_rst_n) begin
+    if (cfg_reset_seen && cfg_rst_n) begin
       assert (!apply_start || req == 2'b00)
         else $error("applied configuration changed while a request is high");
     end
   end
+`endif
 
 endmodule

@@ -516,9 +516,19 @@ module ddm_dematcher (
     end
   end
 
-  // Checks
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pin_rst_n && !flush) begin
+    if (reset_seen && rst_n && pin_rst_n && !flush) begin
       assert (!in_valid || (|free))
         else $error("ddm_dematcher: block arrived with no free label register");
       assert (!finish || !out_valid || out_ack)
@@ -531,5 +541,6 @@ module ddm_dematcher (
         else $error("ddm_dematcher: interval width below 256");
     end
   end
+`endif
 
 endmodule

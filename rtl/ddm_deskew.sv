@@ -183,17 +183,28 @@ module ddm_deskew (
     end
   end
 
-  // Invariants
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && state == SEARCH && set_complete) begin
+    if (reset_seen && rst_n && state == SEARCH && set_complete) begin
       for (int lane = 0; lane < 8; lane++)
         assert (age[lane] <= deskew_window)
           else $error("deskew set accepted outside the window");
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(restart_req && address_req))
         else $error("restart and start addresses requested together");
     end
   end
+`endif
 
 endmodule

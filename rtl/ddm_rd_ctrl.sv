@@ -153,23 +153,35 @@ module ddm_rd_ctrl (
     was_tracking <= rst_n && tracking;
   end
 
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && tracking && was_tracking) begin
+    if (reset_seen && rst_n && tracking && was_tracking) begin
       assert (wr_ptr_next - wr_ptr <= 9'd2)
         else $error("write pointer moved more than two steps in one clk_otn cycle");
       assert (difference <= 9'd256)
         else $error("read side fill above 256 words");
     end
-    if (rst_n && !restart) begin
+    if (reset_seen && rst_n && !restart) begin
       assert (published_next == published || published_next == published + 9'd1)
         else $error("published pointer moved more than one step");
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read && second))
         else $error("block read while the previous one is still reading");
       assert (!read || ready)
         else $error("block read with fewer than three words");
     end
   end
+`endif
 
 endmodule

@@ -193,14 +193,25 @@ module ddm_reasm (
     end
   end
 
-  // Invariants
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ($onehot(turn))
         else $error("turn is not one-hot");
       assert ($onehot0(staged))
         else $error("two blocks staged for output at once");
     end
   end
+`endif
 
 endmodule

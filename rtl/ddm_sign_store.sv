@@ -70,11 +70,23 @@ module ddm_sign_store (
   assign empty = write_ptr == read_ptr;
   assign full = write_ptr == {~read_ptr[5], read_ptr[4:0]};
 
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pin_rst_n && !flush) begin
+    if (reset_seen && rst_n && pin_rst_n && !flush) begin
       assert (!(push && full));
       assert (!(pop && empty));
     end
   end
+`endif
 
 endmodule

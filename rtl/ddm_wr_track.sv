@@ -79,24 +79,35 @@ module ddm_wr_track (
       buf_full <= fill >= 9'd254;
   end
 
-  // Invariants
+  // Invariants are judged once a reset has acted: a reset synchronizer's output stage holds its
+  // power-up value until the first edge after the pin falls (design review P14)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && !restart) begin
+    if (reset_seen && rst_n && !restart) begin
       assert (rd_ptr_next == rd_ptr || rd_ptr_next == rd_ptr + 9'd1)
         else $error("read pointer moved more than one step");
       assert (fill <= 9'd256)
         else $error("write side fill above 256 words");
     end
-    if (rst_n && !ptr_clear) begin
+    if (reset_seen && rst_n && !ptr_clear) begin
       assert (wr_ptr_next == wr_ptr || wr_ptr_next == wr_ptr + 9'd1)
         else $error("write pointer moved more than one step");
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!wr_en[0] || !wr_en[1])
         else $error("both SRAMs written in one cycle");
       assert (!write || wr_ptr[7:0] == {wr_addr, wr_en[1]})
         else $error("lane write address differs from the write count");
     end
   end
+`endif
 
 endmodule
