@@ -878,24 +878,64 @@ Clock trees
 -----------
 
 clk_dsp enters on the east edge at mid-height, beside clk_otn, and crosses the SRAM column
-on M6 to its clock multiplexer in the strip. From there a spine of BUFx16f buffers runs
-along the strip and halves at the centre of each group of lanes, so that every lane pin sees
-the same buffers and the same length of wire. Each lane's two SRAM write clocks hang on a
-buffer of their own beside the lane's clock pin. The top's clk_dsp registers have a tree of
-their own behind a chain of buffers, which brings their mean arrival to the lanes' registers:
-the lane pins' mean arrival plus the lane's own latency, which its Liberty view publishes.
-An earlier plan brought clk_dsp in on the west edge and ran a trunk through the channel
-between lanes 3 and 4 to the spine. That trunk took 71 ps at SS, most of the room the rx
-inputs have (below), so the pin moved to the spine's root.
+on M6 to its clock multiplexer in the strip. Every tree of the top starts at its multiplexer
+with a spine of BUFx16f buffers in the strip, which splits in halves at the centre of each
+group of lanes, so that every leaf sees the same buffers and the same length of wire. The
+156 um run from the root to the centre of four lanes has a repeater halfway (on M5 estimates a
+BUFx16f takes about 21 ps at SS, 156 um of wire 40 ps and 78 um 10 ps). Three spines hang on
+the two multiplexers:
 
-The SRAM clock pins are taken off the macro tree and hung early. Each SRAM clock pin leads
-the arrival at its launching flops by at least 25 ps at FF, which is about 90 to 100 ps at
-SS, so writes and reads meet the SRAMs' 50 ps hold without delay chains.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
 
-clk_otn enters at the middle of the east edge and runs along the strip to the 16 read
-clocks, the read staging and the output flops. clk_apb is a small tree at the north.
-The tree builder aims every clock pin at 50 ps of slew at SS, below the 60 ps allowed at
-TT, since slews grow on the routed wires.
+   * - Spine
+     - Leaves
+     - Behind each leaf
+   * - clk_dsp lane pins
+     - a buffer beside each lane pin
+     - the lane's clk_dsp pin, and the chain of the lane's two SRAM write clocks
+   * - clk_dsp registers
+     - a tap for each lane pitch
+     - the top's clk_dsp registers placed in that pitch, on a tree that the tree builder
+       builds
+   * - clk_otn registers
+     - a tap for each lane pitch, and one at the root
+     - the clk_otn registers placed in that pitch (the lane's read staging among them) and the
+       chains of the lane's two SRAM read clocks; at the root, the output register
+
+The tree builder builds only the trees behind the taps, clk_apb's tree at the north and the
+scan entry registers' tree. Its trees take 45 to 90 ps at SS by their size, so each tap whose
+registers come earlier than the latest tap's gets delay buffers ahead of its tree. A chain of
+BUFx12 buffers between the multiplexer and the clk_dsp register spine brings the top's clk_dsp
+registers to the lanes' mean register arrival, that is the lane pins' arrival plus 297 ps at
+SS, the lane's mean latency from its pin as flat timing reads it on the lane's tree stage. The
+output register's tap has a chain of its own that brings it to the other clk_otn taps.
+
+The skew figures count the clock pin of every register and latch of a tree, a falling-edge
+flop or a latch that opens low from the clock's falling edge. Clock gates are cells of the
+tree. A lane's registers count in that lane's figure and, with the top's, in clk_dsp's figure
+across lanes and top. clk_test clocks only the scan entry registers and their lockup latches
+in functional mode, which are timed against its pin, and it has no skew target.
+
+The 32 SRAM clock pins are scheduled, so they stand outside the register skew, each with a
+window of its own. Read without derates, a pin leads the flops that launch into its inputs by
+at least 25 ps at FF, from the earliest flop's early arrival to the pin's late one, so that
+writes and reads meet the SRAMs' hold without delay chains (design review R9). It leads them by
+at most 100 ps at SS, from the latest flop's late arrival to the pin's early one, which is the
+lead that the lane's write budget takes off its wr_* outputs. Each pin hangs behind a chain of
+its own. A lane's two write clocks share a chain of BUFx12 buffers from the lane pin's net, as
+long as the lead at FF allows, counted from the lane's latency to its earliest write-port
+register (193 ps at FF and 293 ps at SS from the lane pin, as flat timing reads the lane's tree
+stage). A read clock's chain starts on the lowest net of the clk_otn tree common to the
+registers that launch into it, or on a net above that where the lead needs it. The flow aims
+each chain at 35 ps at FF, since it reads the early arrival at both ends, and the own check
+flat timing judges every pin against both limits and fails when one is outside.
+
+The tree builder aims every clock pin at 50 ps of slew at SS, below the 60 ps allowed at TT,
+since slews grow on the routed wires. A register or latch clock pin that is still over 50 ps
+at SS after the tree gets a buffer of its own beside it: the tree builder had clustered a
+lockup latch 150 um from its leaf (162 ps at SS) and left scan entry registers at up to 82 ps.
 
 The lane's clock-tree stage, and the engineering change stage on the routed wires, repair
 what the tree builder leaves. The
@@ -904,11 +944,11 @@ leaf's input wire over 100 um without a repeater: the lane's fourth pass had one
 86 um from its leaf (72.3 ps of slew at TT) and six registers 15.9 ps after all others
 behind a 113 um leaf wire. A register pin more than 40 um from its leaf moves to the nearest
 leaf of the same tree that is no later, and a tree wire slower than 20 ps on placement
-estimates, or 35 ps at SS once routed, gets a repeater halfway. The parts of the top's trees that the flow builds itself (the spine, the
-SRAM clock buffers, the register delay chain and the clk_test trunk and branches) are left
-as they are. Each lane pin gets a buffer of its own beside it, the same for all eight: on
-the net that it shared with two SRAM write clocks, 39 um of strip wire from its spine buffer
-gave it 64.5 to 82.8 ps of slew at TT.
+estimates, or 35 ps at SS once routed, gets a repeater halfway. The parts of the top's trees that the flow builds itself (the spines, the
+SRAM clock chains, the taps' delay buffers, the register delay chains and the clk_test trunk
+and branches) are left as they are. Each lane pin has a buffer of its own beside it, the same
+for all eight, from the tree stage on: on the net that it shared with two SRAM write clocks,
+39 um of strip wire from its spine buffer gave it 64.5 to 82.8 ps of slew at TT.
 
 clk_test reaches the scan entry flops and lockup latches of ddm_scan_io on its own early
 branch, and each of the three clock multiplexers on a branch of its own. In shift every tree
@@ -939,6 +979,8 @@ of clk_dsp's. Without the 20 buffers the lanes' registers come at about 850 ps, 
      - 80 ps
    * - clk_dsp skew across lanes and top
      - 100 ps
+   * - SRAM clock pin lead over its launching flops
+     - at least 25 ps at FF, at most 100 ps at SS
 
 Budgets
 -------
@@ -1036,7 +1078,6 @@ buffers for the 25 rx inputs. Moving clk_dsp to the spine's root takes the trunk
 the top's limits. The insertion to the lane flops comes down by the same amount, to about
 223.5 + 363.0 = 586.5 ps at SS against the 595 ps target, where 363.0 ps is the lane tree's
 latest flop in the third full pass. The top's clk_dsp registers follow from the same
-arrivals, at the lanes' mean register arrival. Each SRAM write clock hangs on a buffer beside
-its lane's pin, so it leads the lane flops that launch into it by most of the lane's latency
-(about 250 to 350 ps at SS and well over the 25 ps at FF that design review R9 asks for),
-which the lane's write budget takes into account.
+arrivals, at the lanes' mean register arrival. Each SRAM write clock hangs on a chain from
+its lane's pin that makes it lead the lane flops that launch into it by at least 25 ps at FF
+and at most 100 ps at SS (Clock trees), which the lane's write budget takes into account.

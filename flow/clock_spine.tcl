@@ -523,3 +523,29 @@ proc attach_test_branches {lane_latency buffer trunk_buffer trunk_step maximum} 
 proc min_arrival {pins} {
   return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
 }
+
+# A register or latch clock pin with more slew at SS than the target gets a buffer of its own beside it. The
+# tree builder clustered a lockup latch of the scan entry 150 um north of its leaf in the south band (163 ps
+# of slew at SS), and left four scan entry registers on one leaf at 59 to 66 ps at SS and 70 to 73 ps at TT
+# once routed.
+proc buffer_slow_clock_pins {slew_target} {
+  estimate_parasitics -placement
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match *_ASAP7_75t_* [get_property [$pin instance] ref_name]]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $slew_target} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [iterm_centre $iterm] x y
+    lassign [iterm_centre $driver] driver_x driver_y
+    set buffer [insert_buffer -buffer_cell $::spine_delay_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list $x $y] -buffer_name slow_clock_pin -net_name slow_clock_pin_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    puts [format "clock spine: %s at %.1f ps of slew, %.1f um from its leaf, behind a buffer of its own" \
+      [get_full_name $pin] $slew [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    incr count
+  }
+  return $count
+}

@@ -19,10 +19,11 @@ set spine_repeat_step 120.0
 # clk_otn's output register tap takes the output registers within this distance of the OTUC pins (um)
 set output_tap_margin 10.0
 # The top's clk_dsp registers are delayed by a chain of these to the lanes' registers: each lane pin's arrival
-# plus the lane's mean register arrival from its pin at SS, raw, from the lane's own tree stage (326.4 ps), at
-# most this many buffers, which also bounds the chain ahead of clk_otn's output register
+# plus the lane's mean register arrival from its pin at SS, raw, as flat timing reads it against the lane
+# pin's arrival on the lane view (297 ps on the lane's tree stage; the lane's own session reads 326 ps with its
+# pin's driving cell), at most this many buffers, which also bounds the chains ahead of each tap
 set spine_delay_buffer BUFx12_ASAP7_75t_SL
-set lane_clock_latency 326
+set lane_clock_latency 297
 set register_delay_limit 30
 # Buffers on each clk_test branch into a clock multiplexer, at most (flow/clock_spine.tcl)
 set test_branch_limit 40
@@ -36,14 +37,15 @@ set hold_margin 10
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 50
 # SRAM clock pins lead their launching registers by at least 25 ps at FF (design review R9). The flow aims
-# 10 ps higher: it reads both early arrivals with SS and FF loaded, where flat timing takes the SRAM pin's late
-# arrival, which came 5 to 7 ps later on the read clocks (ps). The write clocks count from the lane's latency
-# from its pin, on the lane view, to its earliest write-port register, as flat timing reads it: 193 ps at FF
-# and 293 ps at SS on the lane's tree stage. The lane view's own figures come from its earliest register with
-# no driver on its clock pin (168.8 and 250.9 ps), and the lane's own session counts its pin's driving cell
-# (210 and 323 ps), so neither serves here. Each chain's driver stands this far west of its SRAM pins (um).
+# 10 ps higher (ps), since it reads both early arrivals with SS and FF loaded, where flat timing takes the
+# SRAM pin's late arrival, 5 to 8 ps later on the read clocks.
 set sram_clock_lead 35
+# The write clocks count from the lane's latency from its pin, on the lane view, to its earliest write-port
+# register, as flat timing reads it on the lane's tree stage (ps). The lane view's own figures come from its
+# earliest register with no driver on its clock pin (168.8 and 250.9 ps), and the lane's own session counts
+# its pin's driving cell (210 and 323 ps), so neither serves here.
 set lane_write_latency {ss 293 ff 193}
+# Each chain's driver stands this far west of its SRAM pins (um)
 set sram_chain_offset 3.0
 
 # Routing

@@ -1,15 +1,13 @@
 # SRAM clock pins at the top: off the macro tree, then each behind a chain of its own that makes it lead the
-# flops launching into it by the specification's window (design review R9). The flow aims at sram_clock_lead
-# at FF, a little over the 25 ps asked for, and prints the lead at SS, which must stay within the lane's
-# write budget.
+# flops launching into it within the specification's window (design review R9): at least 25 ps at FF, where
+# the flow aims at sram_clock_lead, and at most 100 ps at SS, which the lane's write budget allows for.
 # The tree builder would put the SRAMs on one macro tree with the lanes and clock them far from their flops.
-# A write clock's data comes from its lane's registers, which the lane's own tree clocks about 320 ps after
-# the lane pin at SS. On the top's register tree the write clocks trailed them by up to 254 ps at FF, and
-# straight on the lane pin's net they led by about 150 ps at FF and 230 ps at SS. Each lane's two write
-# clocks now hang on a chain of buffers from the lane pin's net, counted from lane_write_latency, the lane's
-# latency from its pin to its write-port registers.
-# A read clock hangs on a chain from the tap of its lane pitch on the clk_otn spine, above the tree that
-# clocks the registers launching into it. At a fixed depth of that tree the worst trailed by 2.7 ps at FF.
+# A write clock's data comes from its lane's registers, about 290 ps after the lane pin at SS. On the top's
+# register tree the write clocks trailed them by up to 254 ps at FF, and straight on the lane pin's net they
+# led by about 150 ps at FF and 230 ps at SS. Each lane's two write clocks hang on a chain of buffers from the
+# lane pin's net, as long as lane_write_latency, the lane's latency to its write-port registers, allows.
+# A read clock hangs on a chain from the lowest net of the clk_otn tree common to the registers launching
+# into it, or a net above that. At a fixed depth of that tree the worst trailed by 2.7 ps at FF.
 
 source flow/clock_spine.tcl
 
@@ -30,7 +28,6 @@ proc detach_sram_clocks {} {
   build_lane_spine
   build_register_spines
 }
-
 
 # The tree net that clocks a register instance, and the net one buffer above a given net
 proc register_clock_net {inst} {
@@ -105,7 +102,8 @@ proc clock_chain {inst} {
   return $chain
 }
 
-# After the tree: the register chain, the output register's tap, the SRAM clocks and the clk_test branches.
+# After the tree: the taps' and the register chain's delays, the output register's tap, the SRAM clocks, the
+# clk_test branches and buffers beside clock pins with too much slew.
 # Tree arrivals are read without the SDC's derates, with SS and FF loaded: the late arrival is the one at SS,
 # the early one at FF.
 proc attach_sram_clocks {} {
@@ -122,6 +120,7 @@ proc attach_sram_clocks {} {
   read_constraints $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
   attach_test_branches $::lane_clock_latency $::spine_delay_buffer $::spine_buffer $::test_trunk_step $::test_branch_limit
+  buffer_slow_clock_pins $::clock_slew_target
 }
 
 proc sta_pin {iterm} {
@@ -155,21 +154,23 @@ proc start_chain {name sources pins launch} {
   set location [list [expr {[tcl::mathfunc::min {*}$xs] - $::sram_chain_offset}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   set chain [dict create name $name sources $sources source 0 buffers {} pins $pins launch $launch \
     location $location state grow step 0.0 added 0 lead 0.0]
-  grow_chain chain 1 [lmap iterm $pins { sta_pin $iterm }]
+  grow_chain chain 1 [lmap iterm $pins { sta_pin $iterm }] $::spine_buffer
   dict set chain added 0
   return $chain
 }
 
 # More buffers at the source end of a chain. insert_buffer puts a buffer into the hierarchy of its load, so
-# the chain keeps the instances it returns rather than their names.
-proc grow_chain {chain_name count {load_pins {}}} {
+# the chain keeps the instances it returns rather than their names. The driver is a spine buffer: a BUFx12
+# driving a lane's two write clocks, 34 um apart, left 56 ps of slew at SS.
+proc grow_chain {chain_name count {load_pins {}} {master ""}} {
+  if {$master eq ""} { set master $::spine_delay_buffer }
   upvar $chain_name chain
   set source [lindex [dict get $chain sources] [dict get $chain source]]
   for {set index 0} {$index < $count} {incr index} {
     if {[llength [dict get $chain buffers]]} {
       set load_pins [get_pins -of_objects [lindex [dict get $chain buffers] 0] -filter "direction == input"]
     }
-    set buffer [insert_buffer -buffer_cell $::spine_delay_buffer -net [get_nets [$source getName]] \
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets [$source getName]] \
       -load_pins $load_pins -location [dict get $chain location] -buffer_name [dict get $chain name] \
       -net_name [dict get $chain name]_net]
     [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
@@ -206,7 +207,7 @@ proc climb_chain {chain_name} {
     $iterm connect $source
   }
   estimate_parasitics -placement
-  grow_chain chain 1 [lmap iterm [dict get $chain pins] { sta_pin $iterm }]
+  grow_chain chain 1 [lmap iterm [dict get $chain pins] { sta_pin $iterm }] $::spine_buffer
   dict set chain added 0
 }
 

@@ -101,20 +101,25 @@ if {[llength $unannotated]} { cannot_run "[llength $unannotated] drivers without
 # The targets are the tree's own delays, so the SDC's derates are taken off
 unset_timing_derate
 
-# Arrival of the active edge at every flop, by clock
+# Arrival of the active edge at every register and latch, by clock. SRAM clock pins stand outside the skew
+# with a window of their own (flat timing), and lane copies count by their own registers. A clock gate is a
+# cell of the tree, not a register. A falling-edge flop or a latch that opens low counts from the clock's
+# falling edge.
 set arrivals {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+  set fall_time [lindex [$clock waveform] 1]
+  foreach pin [all_registers -clock $name -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
-    if {![string match *_ASAP7_75t_* $cell]} continue
-    set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
-    set arrival [get_property $pin arrival_max_$edge]
+    if {![string match *_ASAP7_75t_* $cell] || [string match ICG* $cell]} continue
+    set falling [regexp {^(DFFL|SDFL|DLL)} $cell]
+    set arrival [get_property $pin arrival_max_[expr {$falling ? "fall" : "rise"}]]
     if {![string is double -strict $arrival]} { cannot_run "no arrival at [get_full_name $pin]" }
+    if {$falling} { set arrival [expr {$arrival - [sta::time_sta_ui $fall_time]}] }
     dict lappend arrivals $name [list [get_full_name $pin] $arrival]
   }
 }
-if {![dict size $arrivals]} { cannot_run "no clocked flops" }
+if {![dict size $arrivals]} { cannot_run "no clocked registers" }
 
 proc spread {entries} {
   set times [lmap entry $entries {lindex $entry 1}]
@@ -124,6 +129,8 @@ proc latest {entries} {
   return [lindex [lsort -real -index 1 $entries] end 0]
 }
 
+# clk_test clocks only the scan entry registers and their lockup latches in this mode, which are timed
+# against its pin
 dict for {name entries} $arrivals {
   if {$name eq "clk_test"} continue
 
@@ -162,7 +169,7 @@ dict for {name entries} $arrivals {
   if {$flat && $name eq "clk_dsp"} {
     lassign [spread $entries] earliest last
     result [expr {$last - $earliest <= $dsp_skew_limit}] skew_clk_dsp_all [format "%.1fps" [expr {$last - $earliest}]] \
-      ${dsp_skew_limit}ps "(lanes and top, [llength $entries] flops)"
+      ${dsp_skew_limit}ps "(lanes and top, [llength $entries] registers)"
   }
 }
 

@@ -17,8 +17,9 @@ set sdc [setting SDC constraints/${top}_$mode.sdc]
 set sram fakeregfile_128x64
 set sram_lib $platform/lib/NLDM/$sram.lib
 
-# SRAM clock pins must lead their launching flops by this much at FF (ps)
+# SRAM clock pins lead their launching flops by at least this much at FF and at most this much at SS (ps)
 set sram_lead 25.0
+set sram_lead_bound 100.0
 
 set failures 0
 proc result {ok name figure limit {note ""}} {
@@ -106,39 +107,60 @@ foreach {check delay} {setup max hold min} {
     [format "(TNS %.1fps, worst at %s)" $total [get_full_name [$path pin]]]
 }
 
-# SRAM clock advance at FF.
-# The advance is a property of the tree, so it is read without the SDC's derates, from the clock pin of
-# each flop that launches into the SRAM's inputs of that clock.
-if {$corner eq "ff" && $mode eq "func"} {
+# SRAM clock window.
+# Each SRAM clock pin is scheduled ahead of the flops that launch into its inputs: at least sram_lead at FF
+# for hold, and at most sram_lead_bound at SS, which the lane's write budget takes off its wr_* outputs.
+# The lead is a property of the tree, so it is read without the SDC's derates, from the early arrival of
+# the launching flop and the late one of the SRAM pin at FF, and the other way round at SS. Every pin is
+# judged on its own, and a pin with no launching flop fails.
+if {$mode eq "func" && $corner in {ss ff}} {
   unset_timing_derate
   set pins_of_clock {wclk {wen_in waddr_in* wdata_in* wmask_in*} rclk {ren_in raddr_in*}}
-  set worst inf
-  set worst_pin ""
+  if {$corner eq "ff"} {
+    lassign {sram_clock_lead_ff min max} check start_kind sram_kind
+  } else {
+    lassign {sram_clock_lead_ss max min} check start_kind sram_kind
+  }
+  set worst ""
   set clock_pins 0
+  set outside 0
   foreach cell [get_cells *] {
     if {[get_property $cell ref_name] ne $sram} continue
     set name [get_full_name $cell]
     dict for {clock_pin inputs} $pins_of_clock {
-      set sram_arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+      incr clock_pins
+      set sram_arrival [get_property [get_pins $name/$clock_pin] arrival_${sram_kind}_rise]
       if {![string is double -strict $sram_arrival]} { cannot_run "no clock at $name/$clock_pin" }
       set sinks [get_pins [lmap input $inputs {string cat $name/ $input}]]
-      set launching 0
+      set leads {}
       foreach start [get_fanin -to $sinks -flat -startpoints_only] {
-        set cell_name [get_property [$start instance] ref_name]
-        if {![regexp {^(DFF|SDF)} $cell_name]} continue
-        set lead [expr {[get_property $start arrival_min_rise] - $sram_arrival}]
-        if {$lead < $worst} {
-          set worst $lead
-          set worst_pin "$name/$clock_pin from [get_full_name $start]"
-        }
-        incr launching
+        if {![regexp {^(DFF|SDF)} [get_property [$start instance] ref_name]]} continue
+        lappend leads [list [expr {[get_property $start arrival_${start_kind}_rise] - $sram_arrival}] [get_full_name $start]]
       }
-      if {$launching} { incr clock_pins }
+      if {![llength $leads]} {
+        result 0 $check none "" "($name/$clock_pin has no launching flop)"
+        incr outside
+        continue
+      }
+      set leads [lsort -real -index 0 $leads]
+      set judged [lindex $leads [expr {$corner eq "ff" ? 0 : "end"}]]
+      lassign $judged lead from
+      set inside [expr {$corner eq "ff" ? $lead >= $sram_lead : $lead <= $sram_lead_bound}]
+      if {!$inside} {
+        result 0 $check [format "%.1fps" $lead] [expr {$corner eq "ff" ? "${sram_lead}ps" : "${sram_lead_bound}ps"}] \
+          "($name/$clock_pin from $from)"
+        incr outside
+      }
+      if {$worst eq "" || ($corner eq "ff" ? $lead < [lindex $worst 0] : $lead > [lindex $worst 0])} {
+        set worst [list $lead "$name/$clock_pin from $from"]
+      }
     }
   }
-  if {!$clock_pins} { cannot_run "no SRAM clock pin with a launching flop" }
-  result [expr {$worst >= $sram_lead}] sram_clock_lead_ff [format "%.1fps" $worst] ${sram_lead}ps \
-    "($clock_pins clock pins, worst $worst_pin)"
+  if {!$clock_pins} { cannot_run "no SRAM clock pin" }
+  if {!$outside} {
+    result 1 $check [format "%.1fps" [lindex $worst 0]] [expr {$corner eq "ff" ? "${sram_lead}ps" : "${sram_lead_bound}ps"}] \
+      "($clock_pins clock pins, worst [lindex $worst 1])"
+  }
 }
 
 if {$failures} {

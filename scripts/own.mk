@@ -127,6 +127,9 @@ flat-timing-bad:
 	@$(call own_fails,env TOP=flat_top LANE=flat_block TOP_NETLIST=$(CASES)/flat_top.v LANE_NETLIST=$(CASES)/flat_block.v \
 	  TOP_SPEF=$(CASES)/flat_top.spef LANE_SPEF=$(CASES)/flat_block.spef SDC=$(CASES)/flat_top.sdc CORNER=ff MODE=func \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl,flat_timing,hold_func_ff sram_clock_lead_ff)
+	@$(call own_fails,env TOP=flat_sram_early LANE=flat_block TOP_NETLIST=$(CASES)/flat_sram_early.v \
+	  LANE_NETLIST=$(CASES)/flat_block.v TOP_SPEF=$(CASES)/flat_sram_early.spef LANE_SPEF=$(CASES)/flat_block.spef \
+	  SDC=$(CASES)/flat_top.sdc CORNER=ss MODE=func $(STA) -no_init -exit scripts/flat_timing.tcl,flat_sram_early,sram_clock_lead_ss)
 
 scan-shift-bad:
 	@mkdir -p $(OWN)/cases
