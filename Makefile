@@ -143,11 +143,10 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.key
 	@$(call openroad_run,flow/route.tcl,5_route)
 	@cat $(BUILD)/$*/route_summary.rpt
 
-# Engineering change on the routed database (flow/eco.tcl), on the macros' final views: flavor swaps, clock
-# tree repairs, slew and hold buffers, with the changed nets routed again. At the top a session on the scan
-# shift constraints first lists the hold misses that only shift has, for the functional session to mend.
+# Engineering change on the routed database (flow/eco.tcl), on the macros' final views. Both levels' settings
+# now only swap flavors, so nothing is routed again unless a setting adds cells.
 ECO_MODES_ddm_lane := func
-ECO_MODES_ddm_top := shift func
+ECO_MODES_ddm_top := func
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/clock_repair.tcl flow/$*.eco.cfg.tcl $(LATE_COMMON) constraints/$*_shift.sdc $(call final_corner_libs,$*) $(FINAL_LEFS_$*) $(PLATFORM)/rcx_patterns.rules $(BUILD)/$*/5_route.odb
 $(BUILD)/%/5_eco.key: FORCE $(BUILD)/%/5_route.odb $$(call final_corner_libs,$$*) $$(FINAL_LEFS_$$*)
 	$(call write_key,$(ECO_INPUTS),$(ECO_MODES_$*) $(call level_env,$*) $(call corner_env,$(FINAL_LIBS_$*)))

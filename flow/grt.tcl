@@ -42,15 +42,25 @@ report_slack $summary
 # A second plain global_route in the same session routed nothing: the guides kept the first route's, the
 # nets of the repair's new buffers were left open in the detailed route (87 nets on the lane in the sixth
 # full pass) while the router reported no violation, and the timer found no route to their pins (EST-0026).
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement {*}$legalize_arguments
-check_placement -verbose
-global_connect
-tee -variable repair_log [list global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt]
-append route_log $repair_log
+# Hold is repaired again while it misses on the new route: the top's scan inputs, which the repair had
+# brought to its margin, read 31 ps short at FF once the legalized buffers were routed.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement {*}$legalize_arguments
+  check_placement -verbose
+  global_connect
+  tee -variable repair_log [list global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt]
+  append route_log $repair_log
+  estimate_parasitics -global_routing
+  set hold_slack [worst_slack -min]
+  puts [format "grt: repair round %d leaves %.1f ps of hold slack" $round $hold_slack]
+  if {$hold_slack >= 0} break
+}
 
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair. check_antennas on the
 # global route was stopped after 15 minutes on scan_en (11,881 pins) without a result.
