@@ -36,6 +36,8 @@ set setup_margin 0
 set hold_margin 10
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 50
+# Rounds of hold repair at global route, each on the route of the one before (flow/grt.tcl)
+set hold_repair_rounds 3
 # SRAM clock pins lead their launching registers by at least 25 ps at FF (design review R9). The flow aims
 # 10 ps higher (ps), since it reads both early arrivals with SS and FF loaded, where flat timing takes the
 # SRAM pin's late arrival, 5 to 8 ps later on the read clocks.

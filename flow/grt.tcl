@@ -42,9 +42,12 @@ report_slack $summary
 # A second plain global_route in the same session routed nothing: the guides kept the first route's, the
 # nets of the repair's new buffers were left open in the detailed route (87 nets on the lane in the sixth
 # full pass) while the router reported no violation, and the timer found no route to their pins (EST-0026).
-# Hold is repaired again while it misses on the new route: the top's scan inputs, which the repair had
-# brought to its margin, read 31 ps short at FF once the legalized buffers were routed.
-for {set round 1} {$round <= 3} {incr round} {
+# A level with hold_repair_rounds repairs hold again while it misses on the new route: the top's scan
+# inputs, which the repair had brought to its margin, read 31 ps short at FF once the legalized buffers were
+# routed. The lane keeps one round, since a second one stopped the router with a heap underflow on a clock
+# net with a non-default rule (GRT-0183).
+set rounds [expr {[info exists hold_repair_rounds] ? $hold_repair_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
