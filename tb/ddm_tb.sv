@@ -236,6 +236,7 @@ module ddm_tb;
   int lane_skew[LANES];
   int marker_fault[longint];
   int label_fault[longint];
+  bit excess_parity[longint];
 
   function automatic longint fault_key(int lane, int superframe, int block);
     return longint'({lane[7:0], superframe[31:0], block[15:0]});
@@ -256,13 +257,33 @@ module ddm_tb;
     return ~96'd0 << ((order / 8) % 96);
   endfunction
 
+  // Composition check of the reference: the number (1 to 64) of the last symbol whose label
+  // had no count left, or 0 when every symbol found one
+  function automatic int excess_symbol(logic [127:0] labels, logic [31:0] comp);
+    int counts[4];
+    int last;
+    for (int label = 0; label < 4; label++)
+      counts[label] = int'(count_of(comp, label));
+    last = 0;
+    for (int symbol = 0; symbol < 64; symbol++) begin
+      if (counts[labels[2*symbol +: 2]] == 0)
+        last = symbol + 1;
+      else
+        counts[labels[2*symbol +: 2]]--;
+    end
+    return last;
+  endfunction
+
   function automatic void prepare_block(int lane);
     int superframe;
     int block;
     config_t value;
     logic [63:0] key;
     logic [127:0] labels;
+    logic [127:0] wrong;
+    longint fault;
     int amplitude;
+    int change;
 
     superframe = gen_superframe[lane];
     block = gen_block[lane];
@@ -279,9 +300,31 @@ module ddm_tb;
       if (!match(block_value(superframe, block, lane), value.comp, labels))
         error($sformatf("matcher gives no block for lane %0d superframe %0d block %0d comp %08h",
                         lane, superframe, block, value.comp));
-      if (label_fault.exists(fault_key(lane, superframe, block))) begin
-        amplitude = label_fault[fault_key(lane, superframe, block)];
-        labels[2*amplitude +: 2] = labels[2*amplitude +: 2] + 2'd1 + 2'(traffic_random(3));
+      fault = fault_key(lane, superframe, block);
+      if (label_fault.exists(fault)) begin
+        amplitude = label_fault[fault];
+        change = 1 + int'(traffic_random(3));
+        wrong = labels;
+        wrong[2*amplitude +: 2] = labels[2*amplitude +: 2] + 2'(change);
+
+        // A planned parity of the excess symbol moves the fault on from its amplitude, through the
+        // three other labels at each amplitude, until it has that parity. The last two amplitudes
+        // give both parities, so the search always ends.
+        if (excess_parity.exists(fault))
+          for (int step = 1; step < 192 && excess_symbol(wrong, value.comp) % 2 != int'(excess_parity[fault]);
+               step++) begin
+            wrong = labels;
+            wrong[2*((amplitude + step / 3) % 64) +: 2] = labels[2*((amplitude + step / 3) % 64) +: 2]
+                                                         + 2'(1 + (change - 1 + step) % 3);
+          end
+
+        if (excess_symbol(wrong, value.comp) == 0)
+          error($sformatf("wrong block of lane %0d superframe %0d block %0d has the right composition",
+                          lane, superframe, block));
+        if (excess_parity.exists(fault) && excess_symbol(wrong, value.comp) % 2 != int'(excess_parity[fault]))
+          error($sformatf("wrong block of lane %0d superframe %0d block %0d has no excess symbol of the planned parity",
+                          lane, superframe, block));
+        labels = wrong;
       end
       gen_signs[lane] = block_signs(content_seed, superframe, block, lane);
     end
@@ -2209,6 +2252,7 @@ module ddm_tb;
     int expected_count[LANES];
     int fault_lane[5];
     int fault_block[5];
+    longint fault_place;
     int stop_first;
     int stop_last;
     int snapshots;
@@ -2249,7 +2293,21 @@ module ddm_tb;
         label_fault[fault_key(lane, faulty + 3, 1 + dematcher + 8 * ((dematcher + lane) % 4))] = test_random(64);
         expected_count[lane]++;
       end
-    key = order_key(faulty + 3, 32, LANES - 1);
+
+    // Three wrong blocks in a row in every dematcher of every lane, twice: blocks 1 to 24 of two
+    // superframes. The excess symbol has an odd number in one superframe and an even one in the
+    // other, since the wrong flag goes round the three-stage loop once per symbol. Three
+    // consecutive blocks of a dematcher take its three slots, and blocks 25 to 32 are right ones
+    // that follow wrong ones in the same slots.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int superframe = 0; superframe < 2; superframe++)
+        for (int block = 1; block <= 24; block++) begin
+          fault_place = fault_key(lane, faulty + 4 + superframe, block);
+          label_fault[fault_place] = test_random(64);
+          excess_parity[fault_place] = 1'((lane + superframe) % 2);
+          expected_count[lane]++;
+        end
+    key = order_key(faulty + 5, 32, LANES - 1);
     wait_output_key(key, 8000.0, "the wrong blocks on otuc_data");
     wait_apb_cycles(4);
     apb_read(REG_ALARM, data);
