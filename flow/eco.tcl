@@ -88,6 +88,11 @@ proc slack_through {inst corner delay} {
   }
   return $worst
 }
+# The same at the worst of the loaded corners. The lane's clock skew is widest at SS, so a swap that keeps
+# hold at FF can still break it there.
+proc worst_slack_through {inst delay} {
+  return [tcl::mathfunc::min {*}[lmap corner $::corners { slack_through $inst $corner $delay }]]
+}
 proc endpoint_slack {pin corner delay} {
   set ends [find_timing_paths -scenes $corner -path_delay $delay -to $pin -group_path_count 1]
   if {![llength $ends]} { return 1e30 }
@@ -109,6 +114,11 @@ proc drives_clock {inst} {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
   }
   return 0
+}
+# The check that a swap must not break: hold at every corner, setup at its own
+proc other_slack {inst corner delay} {
+  if {$delay eq "min"} { return [worst_slack_through $inst min] }
+  return [slack_through $inst $corner $delay]
 }
 # Swaps along each failing path, the cells with the longest delay first, until the endpoint meets its
 # target. Every swap is undone if the other check through the cell falls below its own target.
@@ -142,9 +152,9 @@ proc swap_paths {corner delay target direction other_corner other_delay other_ta
       set master [get_property $inst ref_name]
       set other [vt_neighbour $master $direction]
       if {$other eq ""} continue
-      set before_other [slack_through $inst $other_corner $other_delay]
+      set before_other [other_slack $inst $other_corner $other_delay]
       replace_cell $inst $other
-      set after_other [slack_through $inst $other_corner $other_delay]
+      set after_other [other_slack $inst $other_corner $other_delay]
       if {$after_other < $other_target && $after_other < $before_other} {
         replace_cell $inst $master
         continue
@@ -185,9 +195,9 @@ proc swap_slew {margin hold_target} {
     while 1 {
       set other [vt_neighbour $master faster]
       if {$other eq ""} break
-      set before_other [slack_through $inst ff min]
+      set before_other [worst_slack_through $inst min]
       replace_cell $inst $other
-      set after_other [slack_through $inst ff min]
+      set after_other [worst_slack_through $inst min]
       if {$after_other < $hold_target && $after_other < $before_other} {
         replace_cell $inst $master
         break
@@ -205,9 +215,11 @@ if {$mode eq "func" && [info exists eco_setup_target]} {
   lassign [swap_paths ss max $eco_setup_target faster ff min $eco_hold_target] swaps unmet ends
   lappend steps [format "  setup at SS: %d swaps to a faster flavor on %d endpoints under %.1f ps, %d still under" \
     $swaps $ends $eco_setup_target $unmet]
-  lassign [swap_paths ff min $eco_hold_target slower ss max $eco_setup_target] swaps unmet ends
-  lappend steps [format "  hold at FF: %d swaps to a slower flavor on %d endpoints under %.1f ps, %d still under" \
-    $swaps $ends $eco_hold_target $unmet]
+  foreach corner {ff tt ss} {
+    lassign [swap_paths $corner min $eco_hold_target slower ss max $eco_setup_target] swaps unmet ends
+    lappend steps [format "  hold at %s: %d swaps to a slower flavor on %d endpoints under %.1f ps, %d still under" \
+      [string toupper $corner] $swaps $ends $eco_hold_target $unmet]
+  }
 }
 
 # Cells by footprint and nets as they stand after the swaps. A flavor (R, L, SL) keeps a cell's footprint and
@@ -416,9 +428,11 @@ foreach name [dict keys $changed_nets] {
 }
 lappend steps [format "  routing: %d new or resized cells legalized, %d nets routed again (with those of %d cells beside them)" \
   $free [dict size $changed_nets] $neighbours]
-global_route -end_incremental
-# Flavor swaps keep every footprint and pin, so with no net changed the routed wires stand as they are
+# Flavor swaps keep every footprint and pin, so with no net changed the routed wires stand as they are. The
+# incremental global route is then left open: ending it routes every net of a swapped cell again and drops
+# its wires, which left 139 nets open on the lane with nothing to route them (release 1.0).
 if {[dict size $changed_nets]} {
+  global_route -end_incremental
   set route_arguments {}
   if {[info exists route_end_iteration]} {
     lappend route_arguments -droute_end_iter $route_end_iteration
