@@ -54,7 +54,7 @@ TOP_FINAL_CORES ?= 9
 LANE_SIGNOFF_CORES ?= 5
 TOP_SIGNOFF_CORES ?= 9
 OWN_JOBS ?= 5
-timed = start=$$SECONDS; $(1); result=$$?; echo "$(2) $$((SECONDS - start)) $(3) $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; exit $$result
+timed = start=$$SECONDS; result=0; $(1) || result=$$?; echo "$(2) $$((SECONDS - start)) $(3) $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; exit $$result
 
 .PHONY: signoff signoff-lane-route signoff-top-early signoff-lane-check signoff-top-final
 signoff-lane-route:

@@ -65,6 +65,9 @@ foreach line [split [clean {report_parasitic_annotation -report_unannotated}] \n
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+  # A tie cell that nothing reads gets no wire
+  if {$pin ne "" && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+      && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} continue
   if {$pin eq "" && [get_ports -quiet $name] ne "" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
   lappend unannotated $name
 }
