@@ -84,9 +84,9 @@ reason = "scan entry into the lanes' chains, which moves data only in shift mode
 
 [[crossing]]
 scheme = "other"
-from = ["apb_prdata_reg[8]", "fill_target_reg[4]", "g_buffer[1].ren_even_reg", "g_buffer[*].u_rd_ctrl.start_addr_reg", "lane_count_reg[146]", "otuc_data_reg", "u_cfg_cdc.dsp_marker_reg[6]", "u_reasm.stage_high_reg", "u_reasm.stage_signs_reg[417]", "u_status_cdc.comp_err_count_reg[68]", "u_status_cdc.lane_held_reg[35]", "u_lane*.scan_out"]
+from = ["apb_prdata_reg[14]", "apb_pready_reg", "g_buffer[1].ren_odd_reg", "g_buffer[5].ren_odd_reg", "g_buffer[3].u_rd_ctrl.start_addr_reg[1]", "otuc_data_reg[74]", "otuc_data_reg[142]", "u_reasm.stage_high_reg[214]", "u_status_cdc.block_counter_reg[16]", "u_status_cdc.buf_held_reg[26]", "u_status_cdc.lane_held_reg[38]", "u_status_cdc.lock_lost_count_reg[75]", "u_lane*.scan_out"]
 to = ["scan_out"]
-reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (fourth full pass)"
+reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (release 1.0, the top's scan_chains.rpt)"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,10 +111,14 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
+# The tester drives scan_in against clk_test at the block's pin. The scan entry registers stand about 450 ps
+# behind the pin so that they come near the other trees' registers in shift, and the hold repair puts that
+# delay on scan_in (the top's SDC), so the budget counts from the pin and not from their mean arrival.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
