@@ -111,14 +111,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# The tester drives scan_in against clk_test at the block's pin. The scan entry registers stand about 450 ps
-# behind the pin so that they come near the other trees' registers in shift, and the hold repair puts that
-# delay on scan_in (the top's SDC), so the budget counts from the pin and not from their mean arrival.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
