@@ -388,8 +388,10 @@ Faults found later
        wire slower than 20 ps (tree stage) or 35 ps (routed, at SS) gets a repeater halfway;
        hold buffers follow where hold still misses, and the changed nets are routed again
        (specification, Clock trees).
-     - not covered yet: the stage's detailed route has not finished on either level (run
-       record Engineering change 1)
+     - run record Release 1.0: the tree stage's repairs bring the routed lane to 76.6 ps of
+       skew at SS (own script); 4 clock pins on one gated leaf still reach 122.65 ps of slew
+       at TT (open). The engineering change stage no longer repairs trees, since each cell
+       it added had the router go over the whole lane.
    * - P16
      - Each of the top's lane clock pins shared a net with two SRAM write clocks, 39 um of
        strip wire from its spine buffer, and saw 64.5 to 82.8 ps of slew at TT (at most 60);
@@ -398,9 +400,9 @@ Faults found later
      - moderate
      - A buffer of its own beside each lane pin, the same for all eight, and the tree repairs
        of P15 at the top, which leave the spine, the SRAM clock buffers, the register delay
-       chain and the clk_test trunk and branches alone.
-     - not covered yet: the stage's detailed route has not finished on either level (run
-       record Engineering change 1)
+       chain and the clk_test trunk and branches alone. The lane pins' buffers and a buffer
+       beside each register clock pin still over 50 ps at SS now stand in the tree stage.
+     - the top's clocks check in the run Release 1.0, with no clock pin over 60 ps at TT
    * - P17
      - In scan shift the three trees run on clk_test, and held configuration from clk_apb
        registers into clk_dsp registers missed hold by 48.5 ps at FF on 148 endpoints (207
@@ -417,7 +419,7 @@ Faults found later
        buffers alone. Delay cells on the 207 endpoints were not used, since they cost area and
        functional setup for paths that do nothing in shift.
      - own check scan_enable on both levels, which fails on tests/cases/scan_enable_bad.v;
-       sign-off's shift hold on a full pass with the cut is not run yet
+       sign-off's shift hold is met at every corner on the top of the run Release 1.0
    * - P18
      - The lane's scan chains, stitched by placement along thin bands, crossed the branches
        of different clock gates at nearly every hop, and the tree stage added 5,764 hold
@@ -427,8 +429,9 @@ Faults found later
      - The chains are stitched again after the tree is built, along its leaves, so 1,144 of
        11,880 hops change leaf. The tree stage adds 1,169 hold buffers (1.09%) and the
        detailed route took 4,476 s.
-     - run record Sixth full pass (tree stage and detailed route); scan shift through the
-       restitched chains is not run yet
+     - run record Sixth full pass (tree stage and detailed route); the own scan shift passes
+       through all 24 restitched chains of the lane and all 204 of the top in the run
+       Release 1.0
    * - P19
      - The global-route stage repaired timing and called global_route a second time in the
        same session, which routed nothing, so the nets of the cells that the repair added
@@ -437,8 +440,9 @@ Faults found later
      - serious
      - The repairs run inside an incremental global route, as in the engineering change
        stage.
-     - the lane's global route of the sixth pass, run again with the change (run record
-       Sixth full pass); no detailed route yet
+     - the lane's detailed route in the run Release 1.0 left no net without wires. The 139
+       open nets of that run were dropped later, by the engineering change stage (P22), which
+       probably explains the sixth pass's 87 as well.
    * - P20
      - After the change of P14 every gate-level run of the lane from a random start failed at
        the first edge: the assertion of the top's write tracking that both SRAMs of a lane are
@@ -448,8 +452,31 @@ Faults found later
      - minor
      - Every invariant of the RTL is judged only once its reset has been seen low at a clock
        edge. The flag and the invariants are simulation code outside synthesis.
-     - sign-off's gate-level runs of the lane on the sixth pass's netlists, which pass (a
-       --only run, with the pending row still in place); the top's in the next full pass
+     - sign-off's gate-level runs in the run Release 1.0, 10 of 10 on the lane and 24 of 24 on
+       the top
+   * - P21
+     - The top's hold repair at global route brought the scan inputs to its margin, but once
+       the legalized buffers were routed clk_test hold at FF read 18.1 to 31.0 ps short on 11
+       to 16 scan inputs, which the scan entry registers' delayed clock (about 350 ps at FF)
+       makes the longest hold paths of the top.
+     - moderate
+     - The top repairs hold again on the new route while it misses, up to three rounds: a
+       second round of 41 buffers met it with 9.3 ps to spare. The lane keeps one round,
+       since a second stopped the router with a heap underflow on a clock net with a
+       non-default rule (GRT-0183).
+     - the top's global route on early lane views before release 1.0; run record Release 1.0
+   * - P22
+     - The engineering change stage opens an incremental global route before its flavor swaps,
+       so that the router can follow any cell it adds. With nothing added it reported that
+       the routed wires stood, but ending the incremental route routed every net of a
+       swapped cell again and dropped its detailed wires: 139 nets of the lane were left
+       without wires and without parasitics, and sign-off's routing, lvs and parasitics
+       checks failed, with hold -17.7 to -22.9 ps on paths through them.
+     - serious
+     - With no net changed the stage leaves the incremental route open, so every routed wire
+       stands. Flavor swaps also guard hold at every loaded corner, not at FF alone.
+     - run record Release 1.0: 0 nets without wires, and sign-off's routing, lvs and
+       parasitics pass on the lane, whose hold is met at every corner
 
 Clock plan review
 -----------------
@@ -529,3 +556,89 @@ specification's figures. Findings, with what became of each:
      - minor
      - The figure is corrected (5.7:1 for a lane 55.2 um tall). The outline stays, since the
        10.5 um channels carry the top's grid and wiring between the lanes.
+
+Second clock plan review
+------------------------
+
+The clock plan of release 1.0 (specification, Clock trees and Budgets: the spines and taps,
+the SRAM clock window and the counted pins) was reviewed again by a reviewer who had only the
+requirements and the specification. The reviewer worked insertion, skew, the SRAM clock
+leads, the rx window, the arrivals under clk_test and clk_otn through by hand. The rx window
+and clk_otn's insertion close on the plan's figures. Findings, with what became of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 41
+
+   * - #
+     - Failing case
+     - Severity
+     - Disposition
+   * - K1
+     - The insertion closes by 8.5 ps on third-pass figures, and the target does not say
+       whether the derates apply: read with the 5% late derate, 586.5 ps becomes 615.8 ps.
+     - serious
+     - The specification now states that the clock targets are read on raw arrivals at SS in
+       functional mode. The own check measures the insertion on each pass: 583.9 ps to the latest lane flop in the run Release 1.0, 11.1 ps inside.
+   * - K2
+     - The rx window bounds the spine only from below at SS and from above at FF, so a spine
+       at its FF ceiling gives 605.8 ps of insertion.
+     - moderate
+     - The spine's delay is not a free figure: sign-off times the rx inputs at both corners
+       on each pass, and the own check gives the insertion. Left as it is.
+   * - K3
+     - The top's clk_dsp registers are aimed at the lanes' mean, 66 ps before the latest lane
+       register, so a top tree 80 ps wide could leave 106 ps of skew across lanes and top.
+     - moderate
+     - The top's registers sit behind taps with a tree each and span far less than 80 ps.
+       The own check reads the skew across lanes and top on each pass: 86.2 ps across lanes and top and 76.6 ps within a lane in the run Release 1.0.
+   * - K4
+     - The skew definition left derates, mode and grouping open: two lane registers 80 ps
+       apart raw are 112.3 ps apart read with the derates.
+     - moderate
+     - The specification now gives raw arrivals at SS in functional mode, each clock on its
+       own, with clk_apb at the top's 80 ps.
+   * - K5
+     - The chains of cells that delay the top's clk_dsp registers, the shift branches and the
+       output register's tap are balanced at SS against spines of wire and lane trees, so at
+       FF the top's registers come 31 to 43 ps early against the lanes'.
+     - minor
+     - As C11: hold across the lane boundary is repaired at FF by the flow and timed by
+       sign-off at every corner. Left as it is.
+   * - K6
+     - The SRAM window holds only for a chain ratio between SS and FF of 1.665 to 1.854 and a
+       narrow spread of the write-port registers. A chain that scales like the lane tree
+       leads by 123 ps at SS, and a read chain started on a spine net trails its registers.
+     - serious
+     - The flow sizes each chain at FF and reports its lead at SS, and the own check flat
+       timing judges each of the 32 pins at both corners and fails outside the window:
+       in the run Release 1.0 every pin stayed within 100 ps at SS (93.6 ps at the worst), and 17 of the 32 led by only 15.2 to 24.0 ps at FF, because the write chains were sized on the lane's early views (open). Read chains start on the lowest clk_otn net common to their registers.
+   * - K7
+     - The lead is raw, and 25 ps raw is 7.0 ps read with the derates, below the 8 ps hold
+       uncertainty.
+     - minor
+     - The lead is a scheduling window, not a hold check. Hold into the SRAMs is timed by
+       sign-off with the derates and the uncertainty at every corner, on the SRAM Liberty's
+       own hold arcs. Left as it is.
+   * - K8
+     - The shift arrival figures of the third pass disagree (850 against 886 ps) and are not
+       given for the revised spine.
+     - minor
+     - Sign-off's port check judges the scan entry registers against the trees' mean arrival
+       on each pass (within 500 ps). The clocks check of the top, which holds the registers on port paths to it, passed in the run Release 1.0.
+   * - K9
+     - Hold in shift across trees and at the scan ports has no budget.
+     - moderate
+     - The shift SDC cuts hold into the synchronizers' first stages (P7) and into the scan
+       flops' D inputs (P17), each behind an own structural check. The scan ports are timed
+       against clk_test at the pin with a minimum delay of 0, and the flow repairs hold on
+       them at global route, in rounds since P21.
+   * - K10
+     - clk_otn's insertion has no derivation.
+     - minor
+     - Measured by the own check on each pass: 357.7 ps in the run Release 1.0, 7.7 ps over (open).
+   * - K11
+     - The OTUC outputs have no hold budget.
+     - moderate
+     - The interface gives none. The specification now states that hold at the OTUC pins is
+       checked with a minimum output delay of 0, as the SDC sets it.

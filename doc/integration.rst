@@ -1,16 +1,18 @@
 Bravoite-DDM integration notes
 ==============================
 
-Bravoite-DDM is placed in the receive DSP as one hard block, ddm_top, 297.962 um wide and
+Bravoite-DDM is placed in the receive DSP as one hard block, ddm_top, 297.53 um wide and
 630.72 um tall. It holds eight copies of the hardened lane ddm_lane in a column along its
 west edge and sixteen SRAMs in a column along its east edge, with the top's logic in a
 strip between them. The FEC decoder feeds it from the west, the OTUC framer takes its output
 on the east, and APB and the lock and alarm outputs are on the north edge.
 
 These notes are for the chip team that places and connects the block. The figures come
-from the run Third full pass (run records) unless a table names another, and will be
-replaced by the release run's. The block is **not signed off**. Both levels ended their
-sign-off runs SIGNOFF OPEN, and the open items are listed at the end.
+from the run Release 1.0 (run record Release 1.0) unless a table names another. The block
+is **not signed off**. Both levels ended their sign-off runs SIGNOFF OPEN, the lane on
+clock-pin slew and electrical slew, and the top on electrical slew, the ``scan_in``
+constraint, the lane's level and the die area. The items that remain open are listed at
+the end.
 
 Hand-off
 --------
@@ -62,12 +64,12 @@ Signal pins are on M4, M6 and M7 at the edges, and the supply pins are the M9 st
      - Core (um)
      - Layers
    * - ddm_top
-     - 297.962 x 630.72
-     - 2.16 to 295.758 in x, 2.16 to 628.56 in y
+     - 297.53 x 630.72
+     - 2.16 to 295.326 in x, 2.16 to 628.56 in y
      - signals M1 to M7, power on M8 and M9
    * - ddm_lane
-     - 260.496 x 67.5
-     - 1.08 to 259.416 in x, 0.27 to 67.23 in y
+     - 260.064 x 67.5
+     - 1.08 to 258.984 in x, 0.27 to 67.23 in y
      - signals M1 to M6, power pins on M6
 
 Inside the top the lanes stand at a pitch of 78 um, lane 0 at the bottom, all in the same
@@ -85,13 +87,13 @@ their pins facing the strip.
      - x (um)
      - y (um)
    * - Lane n (u_lane0 to u_lane7)
-     - 4.32 to 264.816
+     - 4.32 to 264.384
      - 4.32 + 78 n to 71.82 + 78 n
    * - Top strip (rows)
-     - 265.896 to 285.768
+     - 265.464 to 285.336
      - 4.32 to 626.4
    * - Lane n's SRAMs (g_buffer[n] even and odd)
-     - 287.398 to 295.758
+     - 286.966 to 295.326
      - even from 4.32 + 78 n, odd from 37.92 + 78 n, each 33.6 um tall
 
 Top pins
@@ -129,19 +131,19 @@ bits. The pins reach 0.192 um into the block.
        ``apb_pslverr``, ``sts_lock[7:0]``, ``sts_alarm``
      - north
      - M7
-     - x 284.18 (``clk_apb``) to 295.95 (``sts_alarm``)
+     - x 283.73 (``clk_apb``) to 295.50 (``sts_alarm``)
    * - ``scan_out[203:0]``
      - north
      - M7
-     - x 258.06 to 284.24, west of the APB pins
+     - x 257.62 to 283.79, west of the APB pins
    * - ``clk_test``, ``test_mode``, ``scan_en``, ``rst_dsp_n``, ``rst_otn_n``
      - south
      - M7
-     - x 295.31 (``clk_test``) to 295.95 (``rst_otn_n``)
+     - x 294.86 (``clk_test``) to 295.50 (``rst_otn_n``)
    * - ``scan_in[203:0]``
      - south
      - M7
-     - x 269.20 to 295.38, west of the test controls
+     - x 268.75 to 294.93, west of the test controls
    * - ``VDD``, ``VSS``
      - face
      - M9
@@ -156,11 +158,6 @@ lies just east of ``clk_test``, ``scan_out[203]`` just east of ``clk_apb``).
 Within each lane's rx pins, the two label bits of one amplitude and its sign stand together,
 from amplitude 0 at the bottom, with ``rx_valid`` between amplitudes 3 and 4. Each rx pin
 faces the lane pin that it feeds, so each input runs straight east through its input buffer.
-
-The Third full pass, whose figures these notes give, had ``clk_dsp`` on the west edge on M4
-at y 311.05, in the channel between lanes 3 and 4, with a trunk through that channel to the
-top's strip. The other positions are those of that run, and the OTUC pins next to
-``clk_dsp`` can move by a track.
 
 Lane pins
 ~~~~~~~~~
@@ -212,6 +209,12 @@ in the same way. The block's insertion delay is already inside those budgets. It
 in the Liberty views as the clock-tree path of each clock pin and inside the port arcs, and
 the chip must not move a pin's arrival earlier to make up for it.
 
+With these budgets, flat timing with the lanes' netlists and SPEF meets setup and hold at
+SS, TT and FF in both modes, the rx inputs included. The smallest setup slack is +16.7 ps at
+SS on ``otuc_fs``, and the smallest hold slack +3.2 ps at FF (run record Release 1.0).
+Sign-off times the top on the lane's Liberty views rather than flat, and reads +12.2 ps of
+setup at SS and +3.2 ps of hold at FF.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 12 18 56
@@ -246,7 +249,7 @@ Insertion and skew
 The table gives the clock arrival at the registers, from the block's pin, at each corner. It
 is the late arrival with the 5% derate, from the top's and the lane's final stage reports,
 given as earliest to latest with the difference in brackets. The lanes are timed from their
-own pin, and the top's spine brings the lane pins in at 294.9 ps at SS and 266.0 ps at FF.
+own pin.
 
 .. list-table::
    :header-rows: 1
@@ -258,37 +261,68 @@ own pin, and the top's spine brings the lane pins in at 294.9 ps at SS and 266.0
      - TT (ps)
      - FF (ps)
    * - clk_dsp, top
-     - 1,570 in the top
-     - 336.7 to 856.9 (520.2)
-     - 271.7 to 689.1 (417.4)
-     - 238.0 to 598.5 (360.5)
+     - 1,572 in the top
+     - 254.5 to 584.1 (329.6)
+     - 201.8 to 463.8 (262.0)
+     - 173.6 to 397.6 (224.0)
    * - clk_dsp, lane from its pin
      - 11,880 in each lane
-     - 296.5 to 381.1 (84.6)
-     - 228.2 to 300.7 (72.5)
-     - 191.7 to 260.4 (68.8)
+     - 292.1 to 372.5 (80.4)
+     - 223.6 to 290.4 (66.8)
+     - 186.7 to 248.8 (62.1)
    * - clk_otn
-     - 2,633
-     - 134.2 to 435.7 (301.5)
-     - 97.1 to 351.3 (254.2)
-     - 77.2 to 306.6 (229.4)
+     - 2,312
+     - 262.6 to 375.6 (112.9)
+     - 210.5 to 298.6 (88.1)
+     - 182.7 to 257.1 (74.4)
    * - clk_apb
-     - 704
-     - 170.0 to 184.7 (14.7)
-     - 123.6 to 139.6 (15.9)
-     - 98.6 to 115.4 (16.8)
+     - 708
+     - 183.5 to 203.3 (19.8)
+     - 135.0 to 155.8 (20.7)
+     - 109.3 to 131.6 (22.2)
    * - clk_test, scan entry
      - 204
-     - 374.2 to 549.1 (174.9)
-     - 295.6 to 449.2 (153.6)
-     - 254.3 to 397.7 (143.4)
+     - 421.8 to 531.7 (109.9)
+     - 326.0 to 419.4 (93.4)
+     - 275.3 to 362.4 (87.1)
 
-The project's clock-tree script measures the tree without derates at SS, flat with the lanes'
-netlists. clk_dsp reaches the latest lane flop 694.7 ps after the block's pin, with 470.9 ps
-of skew across the lanes and the top, and clk_otn reaches its latest flop after 415.0 ps
-with 106.2 ps of skew. clk_apb has 14.0 ps of skew. The specification's targets for insertion
-and skew (Bravoite-DDM specification, Clock trees) are missed except for clk_apb, and the
-flat insertion was not measured at TT or FF.
+The project's clock-tree script measures the trees without derates at SS, where the targets
+apply, flat with the lanes' netlists. The table below compares its figures with the targets
+of the Bravoite-DDM specification, Clock trees. Only clk_otn's insertion is missed, at its
+latest flop ``u_reasm.first_stage_reg[2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Measure at SS, without derates
+     - Release 1.0
+     - Target
+   * - clk_dsp insertion to the latest lane flop
+     - 583.9 ps
+     - at most 595 ps
+   * - clk_dsp skew within a lane
+     - 76.6 ps
+     - 80 ps
+   * - clk_dsp skew across the lanes and the top
+     - 86.2 ps
+     - 100 ps
+   * - clk_otn insertion
+     - 357.7 ps
+     - at most 350 ps
+   * - clk_otn skew
+     - 51.6 ps
+     - 80 ps
+   * - clk_apb skew
+     - 18.8 ps
+     - 80 ps
+
+On its own the lane's tree reaches its latest flop 354.8 ps after the lane's pin, with
+76.6 ps of skew. The 32 SRAM clock pins are scheduled outside the register skew, and flat
+timing judges each against the flops that launch into it. At SS every pin leads them by at
+most 93.6 ps, within the 100 ps allowed. At FF 17 of the 32 pins lead by less than the 25 ps
+wanted: the 16 write clocks by 15.2 to 18.6 ps and the read clock of the odd SRAM of
+``g_buffer[5]`` by 24.0 ps.
 
 clk_test
 ~~~~~~~~
@@ -385,15 +419,15 @@ with 5 ns of setup and no hold margin asked of the tester.
      - 371
      - 372
      - inverted
-   * - 196 to 200
+   * - 196, 197, 199 and 200
      - top, clk_otn tree
-     - 423
-     - 424
+     - 369
+     - 370
      - inverted
-   * - 201
+   * - 198 and 201
      - top, clk_otn tree
-     - 424
-     - 425
+     - 370
+     - 371
      - true
    * - 202 and 203
      - top, clk_apb tree
@@ -409,14 +443,17 @@ lane's ``clk_dsp`` pin, and leaves on the lane's ``scan_out[i]`` pin, from where
 the north band drives the block's ``scan_out`` pin. The flops are SDFH cells, whose output
 inverts, so a chain of an odd number of flops gives the complement of what went in. The
 project's scan shift script shifts a pattern through all 204 chains of the final netlists
-(99,745 flops), drives ``scan_in`` on the falling edge of clk_test and reads ``scan_out``
-there too. It checks the function of the chains only, without delays.
+(99,422 flops), drives ``scan_in`` on the falling edge of clk_test and reads ``scan_out``
+there too. It checks the function of the chains only, without delays. In the run Release 1.0
+it passed all 204 chains of the block and, on the lane alone, all 24 of the lane's chains.
 
-Shift timing is not met. In shift, hold misses by up to 409.2 ps at SS across the
-configuration crossing, which shift puts on one clock, output hold by 62.9 ps on 43 APB and
-status outputs, and removal by 144.6 ps at the buffer reset synchronizer. The scan entry
-flops stand up to 654.6 ps from the mean clk_test arrival at SS, where 500 ps is allowed. A
-hold miss does not depend on the clock period, so a slower clk_test does not cure these.
+Shift timing is met. Flat timing with the lanes' netlists and SPEF meets shift setup and hold
+at SS, TT and FF, with at least 3,101 ps of setup slack and hold slack of +30.0 ps at SS,
++15.2 ps at TT and +3.2 ps at FF (run record Release 1.0). Note that the ``scan_in`` budget
+counts its 5 ns from the scan entry flops' mean clk_test arrival, while the functional SDC
+times ``scan_in`` against clk_test at the pin, so that the hold repair puts the entry flops'
+delay on ``scan_in``. Its maximum input delay of 5,000 ps is therefore only 4,534 ps against
+that mean at SS, which leaves an open item (ddm_top:sdc).
 
 Power
 -----
@@ -424,49 +461,53 @@ Power
 The block has one voltage domain with the rails VDD and VSS. The package feeds them through
 bumps at a pitch of 50 um for each net. VDD bumps stand on the odd multiples of 25 um in both
 x and y, counted from the block's south-west corner, and VSS bumps on the even multiples, which
-gives 72 VDD and 60 VSS bump sites. M9 straps 1.6 um wide run north to south under each
-bump column and M8 straps east to west under each bump row, with one more strap of each net
-12.5 um past each of its bump lines. Sign-off feeds each bump at nine points 2 um apart along
-16 um of its M9 strap, 1,188 points in all. The M7 straps of the top land on the lanes' M6
-supply pins, and the SRAMs' M4 supply bars meet the top's M5 straps.
-
-Note that in the Third full pass the M8 and M9 straps lie half a strap width (0.8 um) south
-and west of their bump lines, so each bump line runs along the north or east edge of its
-strap rather than its centre. A bump pad centred on the line still covers the whole strap.
+gives 72 VDD and 60 VSS bump sites. M9 straps run north to south and M8 straps east to
+west, two 1.48 um straps of each net in every 10 um, so every bump line lies on a strap of
+its net (Bravoite-DDM specification, Power grid). Sign-off feeds each bump at nine points
+2 um apart along 16 um of its M9 strap, 1,188 points in all. The M7 straps of the top land on
+the lanes' M6 supply pins, and the SRAMs' M4 supply bars meet the top's M5 straps.
 
 The static IR drop is shared between the levels, since the drop inside a lane adds to the
 drop of the top's grid at the lane's pins. Each rail may drop 3% in all: 0.5% inside a lane and
-2.5% at the top (Bravoite-DDM specification, Power grid). The grid described above is the
-Third full pass's; the Fourth full pass has two 1.48 um M8 and M9 straps of each net in every
-10 um, and the specification's Power grid gives it.
+2.5% at the top (Bravoite-DDM specification, Power grid). The specification takes each SRAM at
+1.5 mW. Sign-off's ir check takes each SRAM at its Liberty power of 4.31 mW instead, so it
+judges the top's grid at the heavier load. Each figure below names the SRAM power that it was
+taken at.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 12 26 12 28 8 14
 
    * - Level
+     - Check
+     - SRAM power
+     - Worst drop
      - Share
-     - VDD
-     - VSS
      - Result
    * - ddm_lane
+     - sign-off's ir check
+     - none in the lane
+     - 0.14%
      - 0.5%
-     - 0.12%
-     - 0.13%
-     - met (sign-off run, Fourth full pass)
+     - met
    * - ddm_top
+     - own check ``make ir-drop-top``
+     - 1.5 mW
+     - 1.11% on VDD at u_lane7, 1.57% on VSS at u_lane0
      - 2.5%
-     - 1.11%
-     - 1.62%
-     - met by the own check; sign-off's check cannot run (below)
+     - met
+   * - ddm_top
+     - sign-off's ir check
+     - 4.31 mW
+     - 1.02% on VDD at the odd SRAM of g_buffer[7], 1.73% on VSS at the even SRAM of
+       g_buffer[0]
+     - 2.5%
+     - met
 
-The top's figures come from the own check ``make ir-drop-top`` on the Fourth full pass's final
-top, with each SRAM at the specification's 1.5 mW, each lane at 29.7 mW and the top's cells at
-sign-off's power of each instance; the worst points are at the lanes' supply pins, u_lane7 for
-VDD and u_lane0 for VSS (run record Engineering change 1). Sign-off's own ir check adds its
-SRAM figure to the 4.31 mW that the kit's SRAM Liberty charges, and refuses the adder of
--2.8 mW that would bring each SRAM to 1.5 mW, so the top's ir item stays open with that
-reason.
+Both checks of the top ran on the final top of the run Release 1.0. The own check takes each
+lane at the specification's 29.7 mW and the top's cells at sign-off's power of each
+instance, and its worst points on both rails are at the lanes' supply pins. With the SRAMs
+at their Liberty power, sign-off's check finds its worst points at the SRAMs instead.
 
 .. list-table::
    :header-rows: 1
@@ -475,25 +516,27 @@ reason.
    * - Power on the workload, TT
      - Value
    * - One lane
-     - 29.74 mW
-   * - Whole block
-     - 341.6 mW
+     - 30.3 mW
    * - Eight lanes
-     - 237.9 mW
+     - 242.4 mW
    * - SRAMs and the top's cells
-     - about 104 mW, with the SRAMs at about 5.8 mW each
+     - 80.3 mW, of which the 16 SRAMs take 68.9 mW at their Liberty power, an estimate
+   * - Whole block
+     - 322.7 mW
 
 The workload is the testbench's sustained run at line rate, which also measures the OTUC
-throughput.
+throughput. The lane's figure comes from the lane's sign-off run. The top's sign-off run
+counts the SRAMs and the top's own cells, and the whole block adds the eight lanes to them.
 
 Hold buffers
 ------------
 
-The project's hold-buffer script counts the cells that the hold repair inserted and compares
-their area with the level's standard-cell area. It runs at each corner in each mode on the
-final netlist and SPEF. The netlist is the same for all of them, so count and area do not
-change, and the table also gives the worst hold slack of each run. Both levels are within
-their hold-buffer limits (Bravoite-DDM specification, Budgets).
+The project's hold-buffer script counts the hold buffers of a level and compares their area
+with the level's standard-cell area. It runs at each corner in each mode on the final netlist
+and SPEF. The netlist is the same for all of them, so count and area do not change, and the
+table also gives the worst hold slack of each run. Hold is met in every run, and both levels
+are well within their limits of 8% in a lane and 10% at the top (Bravoite-DDM specification,
+Budgets).
 
 .. list-table::
    :header-rows: 1
@@ -509,92 +552,92 @@ their hold-buffer limits (Bravoite-DDM specification, Budgets).
    * - ddm_lane
      - SS
      - func
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +27.9
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +3.3
    * - ddm_lane
      - SS
      - shift
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +27.9
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +29.6
    * - ddm_lane
      - TT
      - func
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +12.6
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +6.8
    * - ddm_lane
      - TT
      - shift
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +12.6
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +18.6
    * - ddm_lane
      - FF
      - func
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +3.0
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +3.2
    * - ddm_lane
      - FF
      - shift
-     - 6,193
-     - 625.15 of 11,358.5
-     - 5.50%
-     - +3.9
+     - 1,969
+     - 195.77 of 11,028.9
+     - 1.78%
+     - +7.3
    * - ddm_top
      - SS
      - func
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - +11.9
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +30.0
    * - ddm_top
      - SS
      - shift
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - -409.2
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +30.0
    * - ddm_top
      - TT
      - func
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - +13.2
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +15.2
    * - ddm_top
      - TT
      - shift
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - -326.7
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +15.2
    * - ddm_top
      - FF
      - func
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - -14.2
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +3.2
    * - ddm_top
      - FF
      - shift
-     - 1,207
-     - 110.21 of 4,548.7
-     - 2.42%
-     - -283.6
+     - 1,186
+     - 113.84 of 4,642.7
+     - 2.45%
+     - +3.2
 
-The lane's buffers are 237 BUFx2 and 5,956 HB4xp67 cells, the top's 445 BUFx2, 11 BUFx4 and
-751 HB4xp67 cells. The top's misses in func at FF are rx inputs into the lanes, and its
-misses in shift are those of the Scan section. Hold is not met at the top, so its buffer
-area is not final.
+The lane's count includes the delay lines of the rx inputs, since the hold-buffer budget
+includes them (Bravoite-DDM specification, Budgets). Of the lane's cells, 178 BUFx2 and
+1,088 HB4xp67 come from the hold repair, as the lane's final stage report counts them. The
+top's buffers are 247 BUFx2 and 939 HB4xp67 cells.
 
 Estimates and open items
 ------------------------
@@ -610,20 +653,18 @@ Some of what the views hold rests on models or estimates rather than on sign-off
   ``scan_out`` arcs come from the functional clocks, whose paths to ``scan_out`` the top's
   constraints cut. Shift is timed with the shift constraints on the netlist and SPEF.
 * The views leave the derates out of their delay arcs, so the chip's derates apply to
-  them. In the Third full pass the lane's views also read the rx inputs' setup 54 ps and
-  hold 30 ps better than flat timing with the lane's netlist, because their input checks
-  left the derates out too. The views step now adds to each input's setup and hold
-  constraint what the derates take off its slack.
+  them. The lane's views add to each input's setup and hold constraint what the derates
+  take off its slack.
 * The three SPEF files of a level are one extraction, since the kit's extraction rules hold
   a single model.
 * The SDC files take their scan and lane budgets from the mean clock arrival at the
   registers, through procedures that the sign-off command installs, so they are read where
   that command is installed.
-* DRC ran on the windows that the deck reached. ASAP7 has no LVS deck, and sign-off traces
+* DRC ran on the windows that the deck reached, at the top 384 of the die's 1,920. ASAP7 has no LVS deck, and sign-off traces
   the GDS's metal to the cells' pins instead.
 
 Each item below is open in the sign-off pending list and keeps the block from signing
-off.
+off. The figures are those of the run Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -631,41 +672,33 @@ off.
 
    * - Item
      - Figure
-   * - ddm_lane:electrical
-     - 5 pins over the slew limit at SS, the worst ``wr_data_reg[8]/D`` at 336 ps (at most
-       320), on long nets of the write port
    * - ddm_lane:clocks
-     - clock-pin slew at TT up to 103.6 ps on 2 registers (at most 60), and 84.6 ps of skew
-       at SS in the flow's final report
-   * - cells_total
-     - 631,308 cells, eight lanes of 75,218 and a top of 29,564, against about 223,000 planned
+     - clock-pin slew at TT up to 122.65 ps on 4 of 11,880 pins in both modes (at most 60),
+       the worst ``sign_data_reg[59]/CLK`` on a leaf of the ``u_deal`` clock gate's tree
+   * - ddm_lane:electrical
+     - 18 pins over the slew limit at SS, the worst ``_09494_/A2`` at 367.4 ps (at most
+       320), and 5 at TT and FF, in both modes
    * - clock_skew_insertion
-     - clk_dsp 694.7 ps to the latest lane flop (at most 595) with 470.9 ps of skew (at most
-       80 within the top and 100 across), clk_otn 415.0 ps (at most 350) with 106.2 ps of
-       skew, the lane alone 80.6 ps of skew
+     - clk_otn reaches ``u_reasm.first_stage_reg[2]`` 357.7 ps after the top's pin at SS (at
+       most 350). The clk_dsp insertion and every skew figure are met.
    * - flat_timing
-     - flat with the lanes' netlists, func setup -95.7 ps at SS and hold -44.3 ps at FF on rx
-       inputs, shift hold -409.2, -326.7 and -283.6 ps at SS, TT and FF across the
-       configuration crossing, and the SRAM clocks' lead at FF 11.7 ps where 25 ps is wanted
+     - setup and hold are met at SS, TT and FF in both modes, but at FF the SRAM write
+       clocks lead their launching lane registers by only 15.2 to 18.6 ps and one read clock
+       by 24.0 ps, where 25 ps is wanted
    * - top_utilization
-     - 26.0% of the strip with netlist cells at the start, 31.0% with the flow's cells,
-       against 52%
-   * - ddm_top:slack
-     - func setup -41.2 ps at SS on 30 endpoints and hold -14.2 ps at FF on 69, all rx inputs
-       into the lanes, shift hold -409.2 ps at SS on 408 endpoints, output hold -62.9 ps on
-       43 outputs, removal -144.6 ps at the buffer reset synchronizer
+     - 26.4% of the strip with netlist cells at the start and 31.7% with the flow's cells,
+       against 52%, since the flow keeps the 19.9 um strip. A strip at 52% has routed
+       globally only with a reduced routing reserve and not yet in detail (Bravoite-DDM
+       design review, P1 and P13).
    * - ddm_top:electrical
-     - 51 pins over the slew limit at SS, 10 at TT and 4 at FF, the worst at 399.3 ps
-   * - ddm_top:clocks
-     - clock-pin slew at TT up to 189.95 ps on 29 clk_otn flops (at most 60), and the scan
-       entry flops up to 654.6 ps from the mean clk_test arrival at SS (at most 500)
-   * - ddm_top:ir
-     - static drop 3.71% on VDD and 7.48% on VSS at the corner SRAMs
+     - 5 pins over the slew limit at SS in both modes, the worst ``_30516_/A1`` at 347.6 ps
+       (at most 320)
+   * - ddm_top:sdc
+     - the functional SDC's maximum input delay on ``scan_in`` is 4,534 ps against the scan
+       entry flops' mean arrival at SS, where the budget asks for at least 5,000 ps
    * - ddm_top:levels
-     - the lane's sign-off run ends SIGNOFF OPEN, so the top's levels check cannot pass
-
-For the chip the rx inputs matter most. On the Third full pass's databases, flat timing
-with the lanes' netlists meets the rx inputs only if the FEC decoder's data arrives 95.7 ps
-earlier at SS and 44.3 ps later at FF than the budgets of the interface specification allow.
-The rx timing is to be closed inside the block (Bravoite-DDM design review, P2), and until
-then these two figures are what the chip would have to give up.
+     - the lane's sign-off run ends SIGNOFF OPEN (clocks, electrical), so the top's levels
+       check cannot pass
+   * - ddm_top:goals
+     - die area 187,658 um2 (297.53 x 630.72 um) against at most 183,000 um2, with the
+       19.9 um strip

@@ -867,12 +867,11 @@ M7 pair from its M6 straps to M8.
 
 That is about 12 mV, 1.7%, on VSS, the worse rail since its first bump row is 50 um in. The
 grid-stage probe (``make ir-probe-top``) reads 1.62% on VSS and 1.11% on VDD (run record
-Fourth full pass); a lane adds its own 0.13% inside. On the final top, with the top's own
-cells at sign-off's power of each instance as well (10.1 mW), the own check
-``make ir-drop-top`` reads the same 1.62% and 1.11% (run record Engineering change 1).
-Sign-off's ir check cannot judge the top with the SRAMs at 1.5 mW: it adds its SRAM figure to
-the SRAM Liberty's own 4.31 mW and refuses the adder of -2.8 mW that would bring it there, so
-the own check stands in for it.
+Fourth full pass); a lane adds its own 0.14% inside. On the final top of release 1.0, with the
+top's own cells at sign-off's power of each instance and each SRAM at this section's 1.5 mW,
+the own check ``make ir-drop-top`` reads 1.57% on VSS and 1.11% on VDD. Sign-off's ir check
+takes each SRAM at its Liberty's power, 4.31 mW, and reads 1.73% on VSS and 1.02% on VDD on
+the same top (run record Release 1.0), inside the 2.5% with the heavier SRAM load too.
 
 Clock trees
 -----------
@@ -912,9 +911,11 @@ registers to the lanes' mean register arrival, that is the lane pins' arrival pl
 SS, the lane's mean latency from its pin as flat timing reads it on the lane's tree stage. The
 output register's tap has a chain of its own that brings it to the other clk_otn taps.
 
-The skew figures count the clock pin of every register and latch of a tree, a falling-edge
-flop or a latch that opens low from the clock's falling edge. Clock gates are cells of the
-tree. A lane's registers count in that lane's figure and, with the top's, in clk_dsp's figure
+The clock targets are read on raw arrivals, without the derates, at SS in functional mode,
+for each clock on its own, and clk_apb's tree has the top's 80 ps. Sign-off's timing checks
+carry the derates. The skew figures count the clock pin of every register and latch of a
+tree, a falling-edge flop or a latch that opens low from the clock's falling edge. Clock
+gates are cells of the tree. A lane's registers count in that lane's figure and, with the top's, in clk_dsp's figure
 across lanes and top. clk_test clocks only the scan entry registers and their lockup latches
 in functional mode, which are timed against its pin, and it has no skew target.
 
@@ -937,18 +938,19 @@ since slews grow on the routed wires. A register or latch clock pin that is stil
 at SS after the tree gets a buffer of its own beside it: the tree builder had clustered a
 lockup latch 150 um from its leaf (162 ps at SS) and left scan entry registers at up to 82 ps.
 
-The lane's clock-tree stage, and the engineering change stage on the routed wires, repair
-what the tree builder leaves. The
-builder now and then clusters a register with a leaf at the other end of a lane, or runs a
-leaf's input wire over 100 um without a repeater: the lane's fourth pass had one register
-86 um from its leaf (72.3 ps of slew at TT) and six registers 15.9 ps after all others
-behind a 113 um leaf wire. A register pin more than 40 um from its leaf moves to the nearest
-leaf of the same tree that is no later, and a tree wire slower than 20 ps on placement
-estimates, or 35 ps at SS once routed, gets a repeater halfway. The parts of the top's trees that the flow builds itself (the spines, the
-SRAM clock chains, the taps' delay buffers, the register delay chains and the clk_test trunk
-and branches) are left as they are. Each lane pin has a buffer of its own beside it, the same
+The lane's clock-tree stage repairs what the tree builder leaves. The builder now and then
+clusters a register with a leaf at the other end of a lane, or runs a leaf's input wire over
+100 um without a repeater: the lane's fourth pass had one register 86 um from its leaf
+(72.3 ps of slew at TT) and six registers 15.9 ps after all others behind a 113 um leaf
+wire. A register pin more than 40 um from its leaf moves to the nearest leaf of the same tree
+that is no later, and a tree wire slower than 20 ps on placement estimates gets a repeater
+halfway. At the top the parts of the trees that the flow builds itself (the spines, the SRAM
+clock chains, the taps' delay buffers, the register delay chains and the clk_test trunk and
+branches) are left as they are. Each lane pin has a buffer of its own beside it, the same
 for all eight, from the tree stage on: on the net that it shared with two SRAM write clocks,
-39 um of strip wire from its spine buffer gave it 64.5 to 82.8 ps of slew at TT.
+39 um of strip wire from its spine buffer gave it 64.5 to 82.8 ps of slew at TT. The
+engineering change stage on the routed database swaps flavors only, at both levels, since
+every cell that it added had the router go over the whole level again.
 
 clk_test reaches the scan entry flops and lockup latches of ddm_scan_io on its own early
 branch, and each of the three clock multiplexers on a branch of its own. In shift every tree
@@ -996,7 +998,8 @@ Budgets
        shared between the levels below
    * - OTUC output
      - 1428 - 43 - 643 = 742 ps for clk_otn latency (at most 350), clock-to-output and the
-       drive to the pin
+       drive to the pin. The interface gives no hold figure, so hold at the pins is checked
+       with a minimum output delay of 0
    * - Hold buffers
      - 8% of the standard-cell area in each lane and 10% at the top, the rx delay lines
        included

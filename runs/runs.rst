@@ -280,3 +280,81 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 0 after the detailed route
      - 4,628
      - full_pass_6.rst
+   * - Release 1.0, from an empty build
+     - 0401a83
+     - both levels to GDS and the lane's sign-off (SIGNOFF FAIL on 139 nets without wires,
+       dropped by the engineering change stage)
+     - met (lane final)
+     - 0
+     - lane -22.9 ps at FF (on the nets without wires)
+     - 0
+     - 0 after the detailed route
+     - 11,029 (lane)
+     - release_1_0.rst
+   * - Release 1.0, lane from the engineering change stage
+     - 4a2f38d
+     - sign-off run: SIGNOFF OPEN (clocks, electrical)
+     - +17.6 (sign-off)
+     - 0
+     - met at every corner and mode (+3.2 ps)
+     - 0
+     - 0
+     - 11,029
+     - release_1_0.rst
+   * - Release 1.0, top from the engineering change stage
+     - 4a2f38d
+     - sign-off run: SIGNOFF OPEN (electrical, sdc, levels, goals)
+     - met (sign-off)
+     - 0
+     - met at every corner and mode
+     - 0
+     - 0
+     - 4,642
+     - release_1_0.rst
+
+Stage times
+-----------
+
+Wall seconds and threads of each stage of the release run from an empty build (Release 1.0,
+commit 0401a83), as stage_times.txt records them. Phase 1 runs the lane to its early views
+and synthesizes the top, phase 2 the lane to its views beside the top to its detailed route
+on the early views, phase 3 the lane's sign-off beside the top's last stages, and phase 4
+the top's sign-off beside the own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane (s, threads)
+     - Top (s, threads)
+   * - synthesis
+     - 122, 1
+     - 35, 1 (twice, once for each set of lane views)
+   * - floorplan, grid, scan
+     - 8, 39, 8 at 15
+     - 13, 87, 8 at 5
+   * - placement
+     - 121, 15
+     - 90, 5
+   * - clock tree
+     - 166, 15
+     - 592, 5
+   * - global route
+     - 233, 9
+     - 140, 5
+   * - detailed route
+     - 5,034, 9
+     - 2,140, 5
+   * - extraction, engineering change, final, GDS
+     - 28, 134, 169, 10 at 9
+     - 18, 79, 79, 24 at 9
+   * - sign-off
+     - 1,244 (20.7 min), 5
+     - 2,836 (47.3 min), 10, on the rebuilt top
+   * - own scripts
+     - 
+     - 663 (both levels), 5
+
+Phases 1 to 3 took 2 h 6.6 min (02:18:51 to 04:25:25 UTC). The second run at commit 4a2f38d
+took 153 s for the lane's engineering change, 157 s for its final stage and 91 s and 74 s for
+the top's.
