@@ -22,7 +22,8 @@ both GDS and the lane's sign-off in 2 h 7 min, and, once the engineering change 
 that it found was fixed, `make signoff` again on the same build folder at commit 4a2f38d,
 which rebuilt both levels from the engineering change stage on, with the sign-off runs at
 commit 2071ff9 (the top's chain-tail list and the pending rows). Flow inputs, RTL and bench are
-those of commit 4a2f38d.
+those of commit 4a2f38d. No `make signoff` has yet run from start to end on one commit: the
+first run stopped in its last phase, once the open nets were found.
 
 The lane ends **SIGNOFF OPEN**: setup and hold are met at SS, TT and FF in both modes, and
 routing, lvs, drc, parasitics, gatesim, bench, coverage, mutants and ir pass. Open are 4
@@ -40,8 +41,8 @@ lane that passes, and the die area (187,658 um2 against 183,000 um2 with the 19.
 
 The project's own scripts on the same build pass except for three targets: clk_otn reaches
 357.7 ps (at most 350), 17 of the 32 SRAM clock pins lead their launching flops at FF by only
-15.2 to 24.0 ps (at least 25), since the top's write chains were sized on the lane's early
-views, and the top's strip holds 26.4% against 52% (design review P1 and P13). Flat timing
+15.2 to 24.0 ps (at least 25), probably because the top's write chains were sized on the
+lane's early views, and the top's strip holds 26.4% against 52% (design review P1 and P13). Flat timing
 across the hierarchy meets setup and hold at every corner in both modes, clk_dsp's insertion
 and skew are met, the scan shift passes through all 24 lane chains and 204 top chains, and
 the static drop with the SRAMs at the specification's 1.5 mW is 1.11% on VDD and 1.57% on
@@ -50,7 +51,7 @@ VSS.
 Every open item stands in signoff/pending with its figure and cause, and the design review
 lists the faults behind them. The release run found two faults of the flow, now fixed: the
 engineering change stage dropped the wires of every net of a swapped cell (139 nets open on
-the lane, which the sixth pass's 87 opens probably came from as well), and the top's hold
+the lane, which the sixth pass's 87 opens probably came from as well, design review P22), and the top's hold
 repair at global route needed a second round on the scan inputs (design review P21). The own
 timing scripts also stopped on a tie cell that nothing reads, which they now pass over.
 
