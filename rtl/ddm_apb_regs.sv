@@ -114,6 +114,10 @@ module ddm_apb_regs (
   end
 
   // Writes
+  // A larger fill target would let input within the contract overflow the buffers, so writes
+  // above the skew limit's 128 words store 128.
+  localparam logic [8:0] FILL_TARGET_MAX = 9'd128;
+
   logic write;
 
   assign write = apb_psel && apb_penable && apb_pwrite && apb_pready;
@@ -134,7 +138,7 @@ module ddm_apb_regs (
         MARKER_HI:   staged_marker[63:32] <= apb_pwdata;
         FRAME:       staged_frame <= apb_pwdata[15:0];
         DESKEW:      staged_deskew <= apb_pwdata[8:0];
-        FILL_TARGET: staged_fill_target <= apb_pwdata[8:0];
+        FILL_TARGET: staged_fill_target <= apb_pwdata[8:0] > FILL_TARGET_MAX ? FILL_TARGET_MAX : apb_pwdata[8:0];
         default: ;
       endcase
     end

@@ -136,18 +136,20 @@ module ddm_deskew (
   // Held starts
   // A start is dropped when its age reaches the window while some lane still has none, so a
   // set is only complete when all eight starts arrived within the window of each other.
-  // A lane that loses lock in the cycle its set completes drops its start instead, because
-  // ALIGNED would no longer see that loss of lock.
+  // A start is held only while its lane is locked. The packer's last take before a loss of lock
+  // reports its start in the cycle that the lock falls, and that block belongs to no set after
+  // the lane relocks. A lane that loses lock in the cycle its set completes drops its start
+  // too, because ALIGNED would no longer see that loss of lock.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!rst_n || state != SEARCH) begin
         held[lane] <= 1'b0;
         age[lane]  <= '0;
+      end else if (!sts_lock[lane]) begin
+        held[lane] <= 1'b0;
       end else if (sts_start[lane]) begin
         held[lane] <= 1'b1;
         age[lane]  <= '0;
-      end else if (lock_fall[lane]) begin
-        held[lane] <= 1'b0;
       end else if (held[lane] && !set_complete) begin
         if (age[lane] >= deskew_window)
           held[lane] <= 1'b0;
@@ -160,7 +162,7 @@ module ddm_deskew (
     always_ff @(posedge clk) begin
       if (!rst_n)
         start_addr[lane] <= '0;
-      else if (state == SEARCH && sts_start[lane] && !set_complete)
+      else if (state == SEARCH && sts_start[lane] && sts_lock[lane] && !set_complete)
         start_addr[lane] <= wr_ptr[lane];
     end
   end

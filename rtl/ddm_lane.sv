@@ -90,6 +90,13 @@ module ddm_lane #(
     .lock_lost   (sts_lock_lost)
   );
 
+  // Datapath flush
+  // A loss of lock flushes the blocks in flight as a cfg write does. A block cut before the loss
+  // could otherwise be written after the restart and taken as a superframe start.
+  logic datapath_flush;
+
+  assign datapath_flush = flush | sts_lock_lost;
+
   // Dealer
   logic [DEMATCHERS-1:0] deal_valid;
   logic [127:0]          deal_labels;
@@ -102,7 +109,7 @@ module ddm_lane #(
   ) u_deal (
     .clk         (clk_dsp),
     .rst_n       (lane_rst_n),
-    .flush       (flush),
+    .flush       (datapath_flush),
     .test_mode   (test_mode),
     .word_valid  (word_valid),
     .word_labels (word_labels),
@@ -128,7 +135,7 @@ module ddm_lane #(
       .clk       (clk_dsp),
       .rst_n     (lane_rst_n),
       .pin_rst_n (rst_n),
-      .flush     (flush),
+      .flush     (datapath_flush),
       .test_mode (test_mode),
       .comp      (comp),
       .in_valid  (deal_valid[d]),
@@ -150,7 +157,7 @@ module ddm_lane #(
     .clk        (clk_dsp),
     .rst_n      (lane_rst_n),
     .pin_rst_n  (rst_n),
-    .flush      (flush),
+    .flush      (datapath_flush),
     .test_mode  (test_mode),
     .push       (sign_push),
     .push_data  (sign_data),
@@ -165,7 +172,7 @@ module ddm_lane #(
     .clk          (clk_dsp),
     .rst_n        (lane_rst_n),
     .pin_rst_n    (rst_n),
-    .flush        (flush),
+    .flush        (datapath_flush),
     .test_mode    (test_mode),
     .result_valid (result_valid),
     .result_data  (result_data),

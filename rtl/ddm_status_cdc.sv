@@ -1,7 +1,8 @@
 // Status into clk_apb: counters with snapshots, sticky alarms and lock levels.
 // Counters count in the domain of their events. A snapshot request reaches clk_dsp and clk_otn
 // by four-phase handshakes; each side copies its counters into held registers, clearing them
-// when asked, and acknowledges, and clk_apb then captures the held values. Alarm flags, lock
+// when asked, and acknowledges, and clk_apb then captures the held values. The clk_apb end is
+// reset with every domain, so a domain reset abandons a snapshot in progress. Alarm flags, lock
 // levels and the alignment state reach clk_apb through two-flop synchronizers.
 module ddm_status_cdc (
   // clk_dsp side
@@ -23,6 +24,8 @@ module ddm_status_cdc (
   // clk_apb side
   input  logic              clk_apb,
   input  logic              apb_rst_n,
+  input  logic              apb_dsp_rst_n,
+  input  logic              apb_otn_rst_n,
   input  logic              snapshot,
   input  logic              clear,
   input  logic [2:0]        alarm_mask,
@@ -63,9 +66,30 @@ module ddm_status_cdc (
     .q     (dsp_req)
   );
 
+  // After its reset a side answers only a request that it has seen low, because the request can
+  // still be up from a snapshot that the reset cut short, and a take then would change the held
+  // counts while clk_apb captures them. The synchronizer reads low while it refills, so the first
+  // two cycles after the reset don't count.
+  logic [1:0] dsp_settle;
+  logic       dsp_armed;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      dsp_settle <= '0;
+      dsp_armed  <= 1'b0;
+    end else begin
+      dsp_settle <= {dsp_settle[0], 1'b1};
+      if (dsp_settle[1] && !dsp_req)
+        dsp_armed <= 1'b1;
+    end
+  end
+
   // The take and clear strobes are registered, because they select all 576 counter and held bits
   // across the strip. A strobe follows the rising request by one cycle.
   logic dsp_req_seen;
+  logic dsp_rise;
+
+  assign dsp_rise = dsp_req && !dsp_req_seen && dsp_armed;
 
   always_ff @(posedge clk_dsp) begin
     if (!dsp_rst_n) begin
@@ -74,8 +98,8 @@ module ddm_status_cdc (
       dsp_clear    <= 1'b0;
     end else begin
       dsp_req_seen <= dsp_req;
-      dsp_take     <= dsp_req && !dsp_req_seen;
-      dsp_clear    <= dsp_req && !dsp_req_seen && clear_hold;
+      dsp_take     <= dsp_rise;
+      dsp_clear    <= dsp_rise && clear_hold;
     end
   end
 
@@ -163,7 +187,22 @@ module ddm_status_cdc (
     .q     (otn_req)
   );
 
-  assign otn_take = otn_req && !otn_ack;
+  // Armed as on clk_dsp
+  logic [1:0] otn_settle;
+  logic       otn_armed;
+
+  always_ff @(posedge clk_otn) begin
+    if (!otn_rst_n) begin
+      otn_settle <= '0;
+      otn_armed  <= 1'b0;
+    end else begin
+      otn_settle <= {otn_settle[0], 1'b1};
+      if (otn_settle[1] && !otn_req)
+        otn_armed <= 1'b1;
+    end
+  end
+
+  assign otn_take = otn_req && !otn_ack && otn_armed;
   assign otn_clear = otn_take && clear_hold;
 
   always_ff @(posedge clk_otn) begin
@@ -195,10 +234,17 @@ module ddm_status_cdc (
   end
 
   // clk_apb snapshot sender
-  // A new snapshot starts only when both acknowledges are low again. The request rises one
-  // cycle after clear_hold is set, so the held bit settles before either domain can see it.
+  // An accepted SNAPSHOT is kept as an order until clk_apb captures the counts. The sender itself
+  // is reset with each domain's reset too, like the configuration's sending ends, so a domain
+  // reset abandons the handshake and the order runs again once the reset has ended, with counts
+  // from after it. A new request starts only when both acknowledges are low again, and it rises
+  // one cycle after clear_hold is set, so the held bit settles before either domain can see it.
+  logic       snap_rst_n;
+  logic       snap_order;
+  logic       order_clear;
   logic       dsp_ack_level;
   logic       otn_ack_level;
+  logic       capture;
   logic [1:0] snap_state;
 
   localparam logic [1:0] SNAP_IDLE = 2'd0;
@@ -206,36 +252,55 @@ module ddm_status_cdc (
   localparam logic [1:0] SNAP_WAIT = 2'd2;
   localparam logic [1:0] SNAP_DROP = 2'd3;
 
+  assign snap_rst_n = apb_rst_n && apb_dsp_rst_n && apb_otn_rst_n;
+  assign snap_busy = snap_order || snap_state != SNAP_IDLE || dsp_ack_level || otn_ack_level;
+  assign capture = snap_state == SNAP_WAIT && dsp_ack_level && otn_ack_level;
+
   ddm_sync #(
     .WIDTH (2)
   ) u_ack_sync (
     .clk   (clk_apb),
-    .rst_n (apb_rst_n),
+    .rst_n (snap_rst_n),
     .d     ({dsp_ack, otn_ack}),
     .q     ({dsp_ack_level, otn_ack_level})
   );
 
-  assign snap_busy = snap_state != SNAP_IDLE || dsp_ack_level || otn_ack_level;
-
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
+      snap_order  <= 1'b0;
+      order_clear <= 1'b0;
+    end else if (snapshot && !snap_busy) begin
+      snap_order  <= 1'b1;
+      order_clear <= clear;
+    end else if (capture) begin
+      snap_order  <= 1'b0;
+    end
+  end
+
+  // clear_hold changes only while the request is low, so a domain reset leaves it alone.
+  always_ff @(posedge clk_apb) begin
+    if (!apb_rst_n)
+      clear_hold <= 1'b0;
+    else if (snap_state == SNAP_IDLE && snap_rst_n)
+      clear_hold <= order_clear;
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (!snap_rst_n) begin
       snap_state <= SNAP_IDLE;
       snap_req   <= 1'b0;
-      clear_hold <= 1'b0;
     end else begin
       case (snap_state)
         SNAP_IDLE: begin
-          if (snapshot && !snap_busy) begin
-            clear_hold <= clear;
+          if (snap_order && !dsp_ack_level && !otn_ack_level)
             snap_state <= SNAP_HOLD;
-          end
         end
         SNAP_HOLD: begin
           snap_req   <= 1'b1;
           snap_state <= SNAP_WAIT;
         end
         SNAP_WAIT: begin
-          if (dsp_ack_level && otn_ack_level) begin
+          if (capture) begin
             snap_req   <= 1'b0;
             snap_state <= SNAP_DROP;
           end
@@ -255,7 +320,7 @@ module ddm_status_cdc (
       buf_count   <= '0;
       slip_count  <= '0;
       block_count <= '0;
-    end else if (snap_state == SNAP_WAIT && dsp_ack_level && otn_ack_level) begin
+    end else if (capture) begin
       lane_count  <= lane_held;
       buf_count   <= buf_held;
       slip_count  <= slip_held;
@@ -282,5 +347,38 @@ module ddm_status_cdc (
       sts_alarm    <= |(alarm & alarm_mask);
     end
   end
+
+  // Each domain takes at most once for each rise of the request, so the held counts never change
+  // while clk_apb can capture them
+`ifndef SYNTHESIS
+  int dsp_takes;
+  int otn_takes;
+
+  initial begin
+    dsp_takes = 0;
+    otn_takes = 0;
+  end
+
+  always @(posedge snap_req) begin
+    dsp_takes = 0;
+    otn_takes = 0;
+  end
+
+  always @(posedge clk_dsp) begin
+    if (dsp_rst_n && dsp_take) begin
+      dsp_takes = dsp_takes + 1;
+      assert (dsp_takes <= 1)
+        else $error("clk_dsp took the snapshot counts twice for one request");
+    end
+  end
+
+  always @(posedge clk_otn) begin
+    if (otn_rst_n && otn_take) begin
+      otn_takes = otn_takes + 1;
+      assert (otn_takes <= 1)
+        else $error("clk_otn took the snapshot counts twice for one request");
+    end
+  end
+`endif
 
 endmodule

@@ -129,7 +129,8 @@ module ddm_top #(
     .rst_out_n (cfg_rst_n)
   );
 
-  // The clk_apb end of each configuration handshake is reset with its receiver.
+  // The clk_apb end of each configuration handshake, and of the snapshot handshake, is reset with
+  // the domain at its other end.
   ddm_reset_sync u_dsp_sender_reset_sync (
     .clk       (apb_clock),
     .rst_in_n  (rst_dsp_n),
@@ -632,6 +633,8 @@ module ddm_top #(
     .aligned        (aligned),
     .clk_apb        (apb_clock),
     .apb_rst_n      (apb_rst_n),
+    .apb_dsp_rst_n  (dsp_sender_rst_n),
+    .apb_otn_rst_n  (otn_sender_rst_n),
     .snapshot       (snapshot),
     .clear          (clear),
     .alarm_mask     (alarm_mask),
