@@ -365,8 +365,8 @@ Faults found later
      - The pin clears the first two stages of each reset synchronizer at once, and a third
        stage without a clear drives the output, so the reset of each domain asserts on the
        first clock edge after the pin falls and releases on the third edge after it rises. The
-       logic behind takes it at the next edge, all registers at the same one, and a pulse of
-       any length still holds it across two edges. A single cleared stage ahead of the output
+       logic behind takes it at a fixed edge, and a pulse of any length still holds it
+       across two edges. A single cleared stage ahead of the output
        was rejected, because a pulse between two clk_dsp edges then reset the buffer logic for
        one edge only and a lane write in flight broke the write count (bench
        ``test=reset_otn``). A change after the RTL freeze.

@@ -364,23 +364,24 @@ register reset values.
      - What the pins show
    * - ``rst_dsp_n``
      - The lanes and the buffers' write side reset, and both sides of the buffers are held.
-       ``otuc_valid`` and ``otuc_fs`` go low, the rx inputs are ignored, ``sts_lock`` falls
-       and the alarm flags clear, so ``sts_alarm`` falls. APB keeps working, and an APPLY
-       waits. After release the lanes reload the applied configuration and relock, the
-       buffers restart, deskew runs and ``otuc_valid`` returns. The restart count then reads
-       one more.
+       The output stops as the Bravoite-DDM interface specification gives (Requests that
+       meet), the rx inputs are ignored, ``sts_lock`` falls and the alarm flags clear, so
+       ``sts_alarm`` falls. APB keeps working, and an APPLY waits. After release the lanes
+       reload the applied configuration and relock, the buffers restart, deskew runs and
+       ``otuc_valid`` returns. The clk_dsp counters restart from zero, and the restart count
+       reads 1.
    * - ``rst_otn_n``
      - The read side resets and both sides of the buffers are held, so the lanes stop
-       writing. ``otuc_valid`` and ``otuc_fs`` go low and ``otuc_data`` is zero. The lanes
-       stay locked. After release clk_otn reloads its configuration, the buffers restart
-       and the output returns once deskew has aligned them. The restart count reads one
-       more.
+       writing. The output stops as for ``rst_dsp_n``. The lanes stay locked. After release
+       clk_otn reloads its configuration, the buffers restart and the output returns once
+       deskew has aligned them. The restart count reads one more.
    * - ``rst_apb_n``
-     - ``apb_pready`` is low and no transfer is accepted. The staged registers, the alarm
-       mask and the snapshot copies return to their reset values, and ``sts_lock`` and
-       ``sts_alarm`` read zero. Traffic, the applied configuration and the counters in
-       clk_dsp and clk_otn are untouched. An apply in progress completes, and one that was
-       pending and had not started is lost.
+     - The APB logic resets, and ``apb_pready``, ``sts_lock`` and ``sts_alarm`` are low for
+       the time that the Bravoite-DDM interface specification gives (APB). The staged
+       registers, the alarm mask and the snapshot copies return to their reset values.
+       Traffic, the applied configuration and the counters in clk_dsp and clk_otn are
+       untouched. An apply in progress completes, and one that was pending and had not
+       started is lost.
 
 Note that after ``rst_apb_n`` alone the staged registers hold their reset values, while
 the lanes still run on the last applied configuration. The next APPLY copies whatever is

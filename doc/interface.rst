@@ -140,7 +140,7 @@ OTUC output
 after a loss of lock or an overflow, a block that is already whole in its staging registers
 (Bravoite-DDM specification, Reassembly and slip control) when the restart request reaches
 clk_otn is still delivered as usual, and the blocks behind it in the read pipeline are
-dropped. An assertion of rst_dsp_n or rst_otn_n drops every block in the pipeline.
+dropped.
 
 APB
 ~~~
@@ -149,9 +149,12 @@ The slave follows APB3 with no wait states: a transfer completes in its access p
 whenever ``apb_pready`` is high. Only word accesses are supported, and ``apb_paddr[1:0]``
 is ignored. An address outside the register map reads zero, ignores a write and answers
 with ``apb_pslverr`` high. A write to a read-only register is ignored without an error.
-While rst_apb_n is asserted, and until its synchronizer has released the APB logic,
-``apb_pready`` is low and no transfer is accepted. A transfer whose setup phase falls in
-the first cycle after release completes normally.
+``apb_pready`` is low from the second clk_apb edge after rst_apb_n falls until the
+synchronizer has released the APB logic. A transfer that completes while ``apb_pready`` is
+still high is taken by the logic before the reset, even with the pin already low. A transfer
+whose setup phase falls in the first cycle after release completes normally. ``sts_lock``
+and ``sts_alarm`` read zero over the same time and follow the lanes again from the third
+clk_apb edge after release.
 
 Register map
 ------------
@@ -276,11 +279,13 @@ Requests that meet
    * - SNAPSHOT while clk_dsp or clk_otn is in reset
      - The snapshot completes after that reset ends, with counters from after the reset.
    * - APB transfer while rst_apb_n is asserted
-     - Not accepted: ``apb_pready`` is low.
+     - Taken only if it completes while ``apb_pready`` is still high (APB).
    * - Lane input while rst_dsp_n is asserted
      - Ignored.
    * - Output while rst_otn_n or rst_dsp_n is asserted
-     - ``otuc_valid`` and ``otuc_fs`` are low.
+     - ``otuc_valid`` and ``otuc_fs`` are low from the second clk_otn edge after the pin
+       falls, and the blocks then in the read pipeline are dropped. Up to two blocks leave
+       before that edge, each the correct next block.
 
 Configuration field rules
 -------------------------
@@ -301,7 +306,7 @@ Configuration field rules
    * - LOCK_BAD
      - 1 to 15, 0 acts as 1
    * - DESKEW_WINDOW
-     - at most 8 x the skew limit of 16 blocks; 1 to 511
+     - 1 to 128 (8 x the skew limit of 16 blocks). Larger values are not supported.
    * - FILL_TARGET
      - 3 to 250; the skew limit is derived for 128
 
@@ -330,7 +335,9 @@ wr, buf and sts signals are on clk_dsp.
    * - ``rst_n``
      - in
      - east
-     - synchronous reset from the top's reset synchronizer, active low
+     - synchronous reset from the top's reset synchronizer, active low. The cfg registers
+       take it at the edge that samples it low and the rest of the lane one edge later, so a
+       word 0 or a status pulse can still leave at that first edge.
    * - ``cfg_en``, ``cfg_addr[1:0]``, ``cfg_data[31:0]``
      - in
      - east
@@ -367,7 +374,9 @@ wr, buf and sts signals are on clk_dsp.
    * - ``sts_drop``
      - out
      - east
-     - pulse for each block dropped because ``buf_full`` was high
+     - pulse for each block dropped because ``buf_full`` was high, only for a block that
+       would otherwise be written (not while ``buf_restart`` is high or the packer waits for
+       a superframe start)
    * - ``test_mode``, ``scan_en``
      - in
      - east

@@ -124,10 +124,12 @@ and 7. Cycles with ``rx_valid[n]`` low carry nothing and are skipped, so the lan
 continuous stream of amplitudes.
 
 The input has no ready. The lanes accept any pattern of valid cycles. The elastic buffers
-set the contract: for every window of L clk_dsp cycles, the number of valid cycles of a
-lane must not exceed 0.844 L + 172. This allows the longest full-rate burst of 1,100
-cycles from steady state at the sustained limit. Input beyond the contract can overflow a
-buffer, which is reported as an alarm and restarts frame alignment.
+set the contract. For every window of L clk_dsp cycles, the number of valid cycles of a
+lane must not exceed 0.8235 L (``SF_BLOCKS`` + 1) / ``SF_BLOCKS`` + 172, which is
+0.844 L + 172 with the default 40 data blocks. Here 0.8235 is 700/850, the output's block
+rate over the lanes' block rate at full input. The 172 cycles allow the longest full-rate
+burst of 1,100 cycles from steady state at the sustained limit. Input beyond the contract
+can overflow a buffer, which is reported as an alarm and restarts frame alignment.
 
 Superframe and marker
 ---------------------
@@ -181,11 +183,13 @@ The lock state machine has three states.
        ``LOCK_BAD`` consecutive misses return to HUNT and pulse ``sts_lock_lost`` together
        with the last ``sts_marker_miss``. A match
        clears the miss count. While LOCKED the lane flywheels over missed markers and
-       keeps cutting blocks at the expected positions.
+       keeps cutting blocks at the expected positions, and the first block after a missed
+       marker is still tagged as the superframe start.
    * - (reset, cfg write)
      - Any write on the cfg bus, and the lane reset, return the lane to HUNT and flush
        every block in flight. ``sts_lock`` then falls without an ``sts_lock_lost``
-       pulse, and the top treats the falling level as a loss of lock.
+       pulse, and the top treats the falling level as a loss of lock. Whether the words
+       received before a cfg write still count toward the next marker match is free.
 
 ``LOCK_GOOD`` is 0 to 15 (default 2; 0 locks on the first marker) and ``LOCK_BAD`` is 1
 to 15 (default 3; 0 acts as 1). ``sts_lock`` is high in LOCKED.
@@ -366,9 +370,13 @@ blocks that are written.
 
 While ``buf_restart`` is high the packer writes nothing and its pointer is zero. After it
 falls, and after the lane reset, the packer drops blocks until the first start-tagged
-block, so every buffer begins at a superframe start. A flush never cuts a block whose word
-0 is already written, so the buffer always holds whole blocks. ``buf_restart`` stops the
-writes at once, because the buffer is being cleared anyway.
+block, so every buffer begins at a superframe start. A cfg write leaves the write pointer
+as it is. Only ``buf_restart`` and the lane reset clear it.
+
+The flush of a cfg write never cuts a block whose word 0 is already written, so the buffer
+always holds whole blocks. A block whose word 0 is loaded in the cycle of a cfg write may be written or
+dropped. The lane reset, like ``buf_restart``, stops the writes at once, even between the
+words of a block, because the top resets and restarts the buffers with the lanes.
 
 Top
 ---
@@ -494,9 +502,9 @@ ddm_rd_ctrl synchronizes the lane's Gray write pointer through two flops and com
 fill as the synchronized write pointer less the read pointer. ddm_reasm decides in one
 clk_otn cycle, with registered fills:
 
-#. If the sum of the eight fills is below 8 x ``FILL_TARGET`` (default 128 words), the
-   cycle is a slip: nothing is read, ``otuc_valid`` is low for that cycle and the slip
-   counter counts it.
+#. While aligned, if the sum of the eight fills is below 8 x ``FILL_TARGET`` (default 128
+   words), the cycle is a slip: nothing is read, ``otuc_valid`` is low for that cycle and
+   the slip counter counts it.
 #. Otherwise, if the current lane shows at least three words, its block is read and the
    turn passes to the next lane.
 #. Otherwise nothing is read and the turn stays.
@@ -578,8 +586,8 @@ block. Lock losses and the lock-loss alarm count ``sts_lock_lost`` pulses, and r
 follow a falling ``sts_lock``, which also covers a configuration write. Missed markers
 are not counted at the top.
 APPLY_BUSY is also high while a reload after a reset of clk_dsp or clk_otn is in progress.
-The status outputs are clk_apb registers, so ``sts_lock`` and ``sts_alarm`` read zero while
-rst_apb_n is asserted.
+The status outputs are clk_apb registers and reset with the APB logic (interface
+specification, APB).
 
 Clocks, modes and resets
 ------------------------
@@ -612,9 +620,10 @@ Each reset pin clears the first two stages of a reset synchronizer in its own do
 once, and the synchronizer's output, taken from a third stage without a clear, changes only
 on a clock edge. It asserts on the first edge after the pin falls and releases on the third
 edge after the pin rises. The logic behind it uses synchronous reset, so every functional
-flop can be a scan flop, and it takes the reset at the second edge after the pin falls, all
-registers at the same edge. A pulse of any length holds the domain in reset for at least
-two edges. In test_mode the synchronizer outputs are held inactive.
+flop can be a scan flop, and it takes the reset at the second edge after the pin falls. A
+lane's cfg registers take it with the rest of clk_dsp, and the lane's datapath one edge
+later, from a register of the reset in the lane. A pulse of any length holds the domain in
+reset for at least two edges. In test_mode the synchronizer outputs are held inactive.
 
 .. list-table::
    :header-rows: 1
