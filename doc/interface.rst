@@ -212,7 +212,8 @@ Reset values apply at rst_apb_n. Fields that are not listed read zero.
    * - 0x034
      - FILL_TARGET
      - RW
-     - bits 8:0 target mean fill in words; reset 128
+     - bits 8:0 target mean fill in words; reset 128. A write of a value above 128 stores
+       128, and a read returns the value stored.
    * - 0x040 + 4n
      - LANE_CNT[n]
      - RO
@@ -308,7 +309,8 @@ Configuration field rules
    * - DESKEW_WINDOW
      - 1 to 128 (8 x the skew limit of 16 blocks). Larger values are not supported.
    * - FILL_TARGET
-     - 3 to 250; the skew limit is derived for 128
+     - 3 to 128, the largest target for which the skew limit holds (Bravoite-DDM
+       specification, Skew limit)
 
 Lane ports (ddm_lane)
 ---------------------

@@ -55,8 +55,12 @@ A skew of 2 slots is beyond the window but shorter than the superframe less the 
 a lane that late never pairs with anyone (see the third finding). The environment can at
 any time assert or release rst_dsp_n and rst_otn_n, drop the lock of a lane in any slot
 and give it a new skew, and relock a lane at a marker. A lock loss in any slot also stands
-for a configuration write, which flushes a lane to HUNT. The buffer logic of both sides is
-held in reset while either reset pin is asserted, and each side leaves reset on its own.
+for a configuration write, which flushes a lane to HUNT. The model treats a loss of lock as
+a flush of the lane, so no block from before the loss reaches the buffer after it. This
+matches the lane, which flushes its datapath at a loss of lock (Bravoite-DDM specification,
+Packing). The model leaves the datapath out (below), so the flush itself is shown by the
+testbench's run ``lock_loss``, not by the model. The buffer logic of both sides is held in
+reset while either reset pin is asserted, and each side leaves reset on its own.
 
 To keep the state space small, each lane's pointers, start addresses and buffer words are
 held relative to that lane's read pointer, and superframe numbers relative to the

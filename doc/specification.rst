@@ -180,9 +180,9 @@ The lock state machine has three states.
        matches the state becomes LOCKED at that marker. A miss returns to HUNT.
    * - LOCKED
      - Compares at the expected positions. A miss pulses ``sts_marker_miss``, and
-       ``LOCK_BAD`` consecutive misses return to HUNT and pulse ``sts_lock_lost`` together
-       with the last ``sts_marker_miss``. A match
-       clears the miss count. While LOCKED the lane flywheels over missed markers and
+       ``LOCK_BAD`` consecutive misses return to HUNT, flush the lane as a cfg write does
+       (Packing) and pulse ``sts_lock_lost`` together with the last ``sts_marker_miss``. A
+       match clears the miss count. While LOCKED the lane flywheels over missed markers and
        keeps cutting blocks at the expected positions, and the first block after a missed
        marker is still tagged as the superframe start.
    * - (reset, cfg write)
@@ -373,10 +373,12 @@ falls, and after the lane reset, the packer drops blocks until the first start-t
 block, so every buffer begins at a superframe start. A cfg write leaves the write pointer
 as it is. Only ``buf_restart`` and the lane reset clear it.
 
-The flush of a cfg write never cuts a block whose word 0 is already written, so the buffer
-always holds whole blocks. A block whose word 0 is loaded in the cycle of a cfg write may be written or
-dropped. The lane reset, like ``buf_restart``, stops the writes at once, even between the
-words of a block, because the top resets and restarts the buffers with the lanes.
+A cfg write and a loss of lock each flush the lane's dealer, dematchers, sign store and
+packer, so no block cut before the flush is written after it. A block whose word 0 is
+already written is completed, so the buffer always holds whole blocks. A block whose word
+0 is loaded in the cycle of a cfg write may be written or dropped. The lane reset, like
+``buf_restart``, stops the writes at once, even between the words of a block, because the
+top resets and restarts the buffers with the lanes.
 
 Top
 ---
@@ -437,15 +439,17 @@ first held start of every lane is at address 0.
 
    * - Event
      - Action
-   * - start in lane l
+   * - start in lane l while lane l is locked
      - hold it with its address and an age of zero, replacing any start held for lane l
+   * - start in lane l while its lock is low
+     - ignore it
    * - each cycle
      - the age of every held start grows by one
    * - age above ``DESKEW_WINDOW``
      - drop that start, unless all eight lanes hold one
    * - all eight lanes hold a start
      - accept the set, send the eight addresses to clk_otn and enter ALIGNED
-   * - lock loss of lane l
+   * - fall of lane l's lock
      - drop lane l's start
    * - in ALIGNED: lock loss or overflow
      - restart
@@ -482,7 +486,10 @@ With the target at 128 words and the full flag above 253, the early lane must sa
    128 + 7/8 S + 73 + 9 <= 253,  so S <= 49 words = 16 blocks
 
 A skew evenly spread about the mean would allow more, but a single early lane binds. The
-single late lane sits 7S/8 below the mean, at 86 words, far from empty.
+single late lane sits 7S/8 below the mean, at 86 words, far from empty. Read the other way,
+with S = 49 words the target can be at most 128 words (target + 43 + 73 + 9 <= 253).
+``FILL_TARGET`` takes no larger value, so input within the contract never overflows a
+buffer at any value that the register holds.
 
 The lanes' skew is a difference in arrival time, so the limit is stated in clk_dsp cycles:
 128 cycles, which is the deskew window. That is 16 blocks at full rate and fewer at lower
@@ -588,6 +595,15 @@ are not counted at the top.
 APPLY_BUSY is also high while a reload after a reset of clk_dsp or clk_otn is in progress.
 The status outputs are clk_apb registers and reset with the APB logic (interface
 specification, APB).
+
+The clk_apb end of the snapshot handshake (its request, its state and the synchronizer of
+the acknowledges) is reset with rst_dsp_n and rst_otn_n as well as rst_apb_n, through the
+same clk_apb reset synchronizers that reset the sending ends of the configuration
+handshakes (Configuration). A reset of either domain therefore abandons a snapshot in
+progress, and SNAP_BUSY clears. After its own reset, the clk_dsp or clk_otn end answers only
+a request that it has seen low, so a request raised before the reset is never answered with
+counts taken after it. The snapshot copies then hold either the counts taken for that
+request before the reset or their previous values. They reset only with rst_apb_n.
 
 Clocks, modes and resets
 ------------------------
