@@ -279,6 +279,9 @@ Requests that meet
      - The read returns the old value.
    * - SNAPSHOT while clk_dsp or clk_otn is in reset
      - The snapshot completes after that reset ends, with counters from after the reset.
+   * - rst_dsp_n or rst_otn_n during a snapshot
+     - The snapshot runs again after that reset ends, with counters from after the reset,
+       unless clk_apb captured the counts from before the reset first.
    * - APB transfer while rst_apb_n is asserted
      - Taken only if it completes while ``apb_pready`` is still high (APB).
    * - Lane input while rst_dsp_n is asserted

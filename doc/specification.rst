@@ -599,11 +599,14 @@ specification, APB).
 The clk_apb end of the snapshot handshake (its request, its state and the synchronizer of
 the acknowledges) is reset with rst_dsp_n and rst_otn_n as well as rst_apb_n, through the
 same clk_apb reset synchronizers that reset the sending ends of the configuration
-handshakes (Configuration). A reset of either domain therefore abandons a snapshot in
-progress, and SNAP_BUSY clears. After its own reset, the clk_dsp or clk_otn end answers only
-a request that it has seen low, so a request raised before the reset is never answered with
-counts taken after it. The snapshot copies then hold either the counts taken for that
-request before the reset or their previous values. They reset only with rst_apb_n.
+handshakes (Configuration). An accepted SNAPSHOT is kept until its counts are captured, and
+SNAP_BUSY stays high until then. A snapshot that a domain reset interrupts, or that is
+written while a domain is in reset, therefore runs again once the reset has ended and
+returns counts from after it. After its own reset, the clk_dsp or clk_otn end answers only a
+request that it has seen low, so it never takes the counts again for a request raised before
+the reset, and the held counts stay as they were while clk_apb may still capture them. A
+capture in the clk_apb cycle in which the reset arrives returns those counts from before the
+reset. The snapshot copies reset only with rst_apb_n.
 
 Clocks, modes and resets
 ------------------------
