@@ -1311,7 +1311,9 @@ module ddm_tb;
     $display("FIGURE capacity_gbps %0.2f", gbps);
   endtask
 
-  // 90% valid input overflows the buffers
+  localparam int QUIET_SUPERFRAMES = 2;
+
+  // Full-rate input overflows the buffers, and so does one lane far ahead of the others
   task automatic test_overflow();
     config_t value;
     snapshot_t first;
@@ -1323,28 +1325,37 @@ module ddm_tb;
     int since;
     realtime deadline;
 
+    // A target above 128 would let input within the contract overflow a buffer, so the
+    // register takes 250 as 128, and 80% valid input must run with no overflow or restart.
     value = default_config();
     value.lock_good = 4'd0;
-    value.fill_target = 9'd230;
+    value.fill_target = 9'd250;
     power_up();
     apply_config(value);
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET written as 250");
     random_phases();
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(4);
     start_traffic(value);
+    alarm_quiet = 1'b1;
     wait_frame_starts(2, 8000.0, "steady output");
     snapshot(1'b1, first);
-    if (first.buffer[15:0] != 0)
-      error("overflow before the input rate was raised");
+    if (first.buffer != 32'h0001_0000)
+      error($sformatf("BUF_CNT %08h before the input rate was raised", first.buffer));
+    wait_frame_starts(QUIET_SUPERFRAMES, 8000.0, "output at 80% valid");
+    snapshot(1'b0, last);
+    if (last.buffer != 0 || resyncs != 1)
+      error($sformatf("BUF_CNT %08h and %0d restarts of the output at 80%% valid", last.buffer, resyncs - 1));
+    alarm_quiet = 1'b0;
 
     resync_ok = 1'b1;
     since = resyncs;
-    valid_share = 18;
+    valid_share = 20;
     deadline = $realtime + 12000.0;
     while (!sts_alarm) begin
       @(negedge clk_apb);
       if ($realtime > deadline) begin
-        error("sts_alarm does not rise at 90% valid input");
+        error("sts_alarm does not rise at full-rate input");
         break;
       end
     end
@@ -1373,46 +1384,45 @@ module ddm_tb;
     if (last.buffer != 0)
       error($sformatf("BUF_CNT %08h at 80%% valid after the restart", last.buffer));
 
-    // Each lane in turn runs 11 blocks ahead of the others, within the deskew window. With the
-    // high fill target it reaches the full level while the others are 29 words below it, in
-    // steady state or as the buffers fill after the last restart, so it drops alone. Its drop
-    // must raise the alarm and restart the buffers, and the input is below the sustained limit,
-    // so no other lane can overflow. The lanes are lined up before each clear, so the previous
-    // lane cannot overflow again.
+    // Each lane in turn runs 55 blocks ahead of the others while the output runs. It reaches the
+    // full level while the others are near the target, so it drops alone. Its drop must raise
+    // the alarm and restart the buffers. The lead is far beyond the deskew window, so the bench
+    // then moves the others up to it under rst_dsp_n and waits for the output before the next
+    // clear, and the previous lane cannot overflow again.
     resync_ok = 1'b1;
-    since = resyncs;
     first_lane = test_random(LANES);
     for (int round = 0; round < LANES; round++) begin
       early = (first_lane + round) % LANES;
-      for (int lane = 0; lane < LANES; lane++)
-        lead[lane] = lane == early ? 88 : 0;
-      line_up_lanes(lead);
       apb_write(REG_CTRL, CTRL_SNAPSHOT | CTRL_CLEAR);
       wait_status(STATUS_SNAP_BUSY, 1'b0, 4000.0, "a clearing snapshot");
       wait_apb_cycles(4);
       if (sts_alarm)
         error($sformatf("sts_alarm is high before lane %0d runs ahead", early));
+      for (int lane = 0; lane < LANES; lane++)
+        lead[lane] = lane == early ? 440 : 0;
+      line_up_lanes(lead);
       deadline = $realtime + 8000.0;
       while (!sts_alarm) begin
         @(negedge clk_apb);
         if ($realtime > deadline) begin
-          error($sformatf("no overflow with lane %0d 11 blocks ahead of the others", early));
+          error($sformatf("no overflow with lane %0d 55 blocks ahead of the others", early));
           break;
         end
       end
       apb_read(REG_ALARM, data);
       if (data[2:0] != 3'b001)
-        error($sformatf("ALARM reads %08h with lane %0d 11 blocks ahead", data, early));
+        error($sformatf("ALARM reads %08h with lane %0d 55 blocks ahead", data, early));
       if (verbose)
         note($sformatf("lane %0d overflowed alone", early));
+      if (round == LANES - 1) begin
+        snapshot(1'b0, last);
+        if (last.buffer[15:0] == 0 || last.buffer[31:16] == 0)
+          error($sformatf("BUF_CNT %08h after the last lane overflowed alone", last.buffer));
+      end
+      since = resyncs;
+      reset_in_step();
+      wait_resume(since, round == LANES - 1 ? 1 : 0, 12000.0, $sformatf("lane %0d overflowed alone", early));
     end
-    for (int lane = 0; lane < LANES; lane++)
-      lead[lane] = 0;
-    line_up_lanes(lead);
-    wait_resume(since, 1, 12000.0, "the overflows of single lanes");
-    snapshot(1'b0, last);
-    if (last.buffer[15:0] == 0 || last.buffer[31:16] == 0)
-      error($sformatf("BUF_CNT %08h after the last lane overflowed alone", last.buffer));
   endtask
 
   // With the input stopped at a superframe boundary, the reader holds back the largest whole
@@ -2116,6 +2126,31 @@ module ddm_tb;
     expect_no_comp_errors(counters, "lane 3 beyond the window");
   endtask
 
+  // Moves every lane on to the amplitude that the lane furthest ahead sends next
+  task automatic lanes_in_step();
+    longint furthest;
+    @(posedge clk_dsp);
+    furthest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_position(lane) > furthest)
+        furthest = lane_position(lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pause[lane] = 0;
+      skip_amplitudes(lane, int'(furthest - lane_position(lane)));
+    end
+  endtask
+
+  // Holds rst_dsp_n while every lane moves on to the lane furthest ahead
+  task automatic reset_in_step();
+    @(posedge clk_dsp);
+    #0.3;
+    rst_dsp_n = 1'b0;
+    lanes_in_step();
+    repeat (3) @(posedge clk_dsp);
+    #0.4;
+    rst_dsp_n = 1'b1;
+  endtask
+
   // Lane 3 loses lock and relocks
   task automatic test_lock_loss();
     config_t value;
@@ -2441,8 +2476,13 @@ module ddm_tb;
     expect_read(REG_FRAME, 32'h0000_FFFF, "FRAME all ones");
     apb_write(REG_DESKEW, 32'hFFFF_FFFF);
     expect_read(REG_DESKEW, 32'h1FF, "DESKEW all ones");
+    // a fill target above 128 is stored as 128
     apb_write(REG_FILL_TARGET, 32'hFFFF_FFFF);
-    expect_read(REG_FILL_TARGET, 32'h1FF, "FILL_TARGET all ones");
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET all ones");
+    apb_write(REG_FILL_TARGET, 32'd129);
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET written as 129");
+    apb_write(REG_FILL_TARGET, 32'd127);
+    expect_read(REG_FILL_TARGET, 32'd127, "FILL_TARGET written as 127");
     apb_write(REG_ALARM_MASK, 32'h0);
     expect_read(REG_ALARM_MASK, 32'h0, "ALARM_MASK zero");
     apb_write(REG_COMP, 32'h0);
