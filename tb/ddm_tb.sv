@@ -2272,6 +2272,45 @@ module ddm_tb;
     expect_no_comp_errors(counters, "a marker missed in CHECK");
     if (counters.buffer[15:0] != 0)
       error("overflow while lane 0 locked two superframes late");
+
+    // Superframes of 14 blocks are shorter than a lane's latency, so every lane still holds its
+    // start block of the previous superframe when lane 6 misses a marker. A lock loss flushes
+    // the lane, and the output must resume at a superframe that all eight lanes deliver whole.
+    value.marker = MARKER_DEFAULT;
+    value.sf_blocks = 8'd13;
+    value.lock_good = 4'd0;
+    value.lock_bad = 4'd1;
+    value.deskew = 9'd32;
+    value.fill_target = 9'd64;
+    valid_common = 1'b1;
+    since = resyncs;
+    apply_config(value);
+    lanes_in_step();
+    void'(switch_traffic(value, 1'b0));
+    wait_resume(since, 2, 12000.0, "the apply of 14-block superframes");
+    short_superframe_loss(value);
+
+    // with LOCK_GOOD 2 lane 6 relocks three superframes after its miss
+    value.lock_good = 4'd2;
+    since = resyncs;
+    apply_config(value);
+    wait_resume(since, 2, 12000.0, "the apply of LOCK_GOOD 2");
+    short_superframe_loss(value);
+  endtask
+
+  // Lane 6 misses one marker with LOCK_BAD 1 and all lanes in step
+  task automatic short_superframe_loss(input config_t value);
+    int faulty;
+    int since;
+
+    since = resyncs;
+    faulty = latest_superframe() + 2;
+    marker_fault[fault_key(6, faulty, 0)] = test_random(32);
+    wait_sent(faulty + 1, 4000.0, "past lane 6's missed marker");
+    wait_resume(since, 2, 12000.0, $sformatf("lane 6 lost lock with LOCK_GOOD %0d", value.lock_good));
+    if (resume_superframe <= faulty + int'(value.lock_good))
+      error($sformatf("output resumes at superframe %0d, lane 6 missed marker %0d and locks again at %0d",
+                      resume_superframe, faulty, faulty + 1 + int'(value.lock_good)));
   endtask
 
   // Blocks with a wrong composition, and counters cleared while they count
