@@ -546,8 +546,12 @@ module ddm_tb;
   logic [1:0] otn_reset_history = 2'b00;
   realtime reset_pin_time = 0;
 
-  always @(negedge rst_otn_n or negedge rst_dsp_n)
+  longint reset_pin_blocks = 0;
+
+  always @(negedge rst_otn_n or negedge rst_dsp_n) begin
     reset_pin_time = $realtime;
+    reset_pin_blocks = blocks_out;
+  end
 
   function automatic logic [159:0] expected_block(int superframe, int block, int lane);
     logic [95:0] data;
@@ -1515,6 +1519,110 @@ module ddm_tb;
                    domain == 0 ? "rst_dsp_n" : "rst_otn_n", earliest, latest));
   endtask
 
+  localparam int SNAPSHOT_POSITIONS = 40;
+  localparam real SNAPSHOT_SPAN = 46.0;
+
+  // Snapshots that a pulse of one domain's reset interrupts, with the pulse stepped from the
+  // SNAPSHOT write past the capture. The copies must then hold their previous values or counts
+  // taken before the reset, never counts from after it, and SNAP_BUSY must clear. For rst_dsp_n
+  // the input is stopped and an rst_otn_n pulse ahead of each round brings the restart count to
+  // two, against at most one after rst_dsp_n. For rst_otn_n each round waits for blocks after the
+  // previous pulse, and BLOCK_CNT stays zero after the reset until the output resumes, which
+  // takes far longer than a snapshot.
+  task automatic snapshots_across_reset(input int domain);
+    logic [31:0] data;
+    logic [31:0] copy;
+    logic [31:0] previous;
+    realtime write_time;
+    realtime deadline;
+    real offset;
+    longint previous_pulse;
+    longint written;
+    longint least;
+    longint most;
+    int since;
+
+    if (domain == 0) begin
+      for (int lane = 0; lane < LANES; lane++)
+        lane_run[lane] = 1'b0;
+      pulse_reset(0, 1);
+    end else
+      pulse_reset(1, 1);
+    wait_apb_cycles(2);
+    since = resyncs;
+    previous_pulse = reset_pin_blocks;
+    previous = '0;
+    if (domain == 1)
+      apb_read(REG_BLOCK_CNT, previous);
+
+    for (int position = 0; position < SNAPSHOT_POSITIONS; position++) begin
+      if (domain == 0) begin
+        pulse_reset(1, 1);
+        wait_apb_cycles(1);
+        if (position % 8 == 0) begin
+          apb_write(REG_CTRL, CTRL_SNAPSHOT);
+          wait_status(STATUS_SNAP_BUSY, 1'b0, 400.0, "a snapshot between the rst_dsp_n rounds");
+          expect_read(REG_BUF_CNT, 32'h0002_0000, "BUF_CNT after rst_dsp_n and rst_otn_n");
+        end
+      end else begin
+        wait_resume(since, 0, 4000.0, "rst_otn_n ahead of a snapshot");
+        wait_blocks(blocks_out + 4, 1000.0, "blocks ahead of a snapshot");
+      end
+
+      // the master's setup phase starts at the next falling edge, so the write lands two
+      // rising edges from here
+      @(posedge clk_apb);
+      #0.5;
+      write_time = $realtime - 0.5 + 2.0 * APB_PERIOD;
+      offset = 0.2 + SNAPSHOT_SPAN * real'(position) / real'(SNAPSHOT_POSITIONS);
+      plan_pulse(domain, write_time + offset, 1);
+      written = blocks_out;
+      since = resyncs;
+      apb_write(REG_CTRL, CTRL_SNAPSHOT);
+      wait (pulses_done == pulses_planned);
+      deadline = write_time + 20.0 * APB_PERIOD;
+      do begin
+        apb_read(REG_STATUS, data);
+        if (data[STATUS_SNAP_BUSY] && $realtime > deadline) begin
+          error($sformatf("SNAP_BUSY stays high after %s %0.2f ns into a snapshot",
+                          domain == 0 ? "rst_dsp_n" : "rst_otn_n", offset));
+          break;
+        end
+      end while (data[STATUS_SNAP_BUSY]);
+
+      if (domain == 0) begin
+        apb_read(REG_BUF_CNT, copy);
+        if (copy != 32'h0002_0000)
+          error($sformatf("BUF_CNT reads %08h after rst_dsp_n %0.2f ns into a snapshot, the counts before it were 00020000",
+                          copy, offset));
+      end else begin
+        apb_read(REG_BLOCK_CNT, copy);
+        least = written - previous_pulse - 2;
+        most = reset_pin_blocks - previous_pulse + 2;
+        if (copy != previous && (longint'(copy) < least || longint'(copy) > most))
+          error($sformatf("BLOCK_CNT reads %0d after rst_otn_n %0.2f ns into a snapshot, the counts before it were %0d to %0d",
+                          copy, offset, least, most));
+        else
+          previous = copy;
+        previous_pulse = reset_pin_blocks;
+      end
+    end
+
+    // a snapshot after the last round gives the counts from after its reset
+    apb_write(REG_CTRL, CTRL_SNAPSHOT);
+    wait_status(STATUS_SNAP_BUSY, 1'b0, 400.0, "the snapshot after the interrupted ones");
+    if (domain == 0)
+      expect_read(REG_BUF_CNT, 32'h0001_0000, "BUF_CNT after the last rst_dsp_n");
+    else begin
+      apb_read(REG_BLOCK_CNT, copy);
+      if (longint'(copy) > blocks_out - reset_pin_blocks)
+        error($sformatf("BLOCK_CNT %0d is not from after the last rst_otn_n", copy));
+    end
+    note($sformatf("%0d snapshots with %s from %0.1f to %0.1f ns after the SNAPSHOT write", SNAPSHOT_POSITIONS,
+                   domain == 0 ? "rst_dsp_n" : "rst_otn_n", 0.2,
+                   0.2 + SNAPSHOT_SPAN * real'(SNAPSHOT_POSITIONS - 1) / real'(SNAPSHOT_POSITIONS)));
+  endtask
+
   // rst_dsp_n alone in mid-traffic, after two applies and during an apply
   task automatic test_reset_dsp();
     config_t first_value;
@@ -1583,6 +1691,8 @@ module ddm_tb;
     expect_no_comp_errors(counters, "after the rst_dsp_n pulses");
     if (counters.buffer[15:0] != 0)
       error("overflow counted in the rst_dsp_n run");
+
+    snapshots_across_reset(0);
   endtask
 
   // rst_otn_n pulses released near the end of a superframe, when every lane's start block of
@@ -1659,6 +1769,7 @@ module ddm_tb;
   // rst_otn_n alone in mid-traffic, and the requests that meet it
   task automatic test_reset_otn();
     config_t value;
+    int lead[LANES];
     snapshot_t first;
     snapshot_t counters;
     logic [31:0] data;
@@ -1765,6 +1876,20 @@ module ddm_tb;
     expect_no_comp_errors(counters, "rst_otn_n run");
     if (counters.buffer[15:0] != 0)
       error("overflow counted in the rst_otn_n run");
+
+    // superframes of nine blocks, so that the output resumes soon after each pulse of the sweep
+    value.marker = MARKER_A;
+    value.sf_blocks = 8'd8;
+    value.deskew = 9'd32;
+    value.fill_target = 9'd3;
+    since = resyncs;
+    apply_config(value);
+    for (int lane = 0; lane < LANES; lane++)
+      lead[lane] = 0;
+    line_up_lanes(lead);
+    void'(switch_traffic(value, 1'b0));
+    wait_resume(since, 1, 12000.0, "the apply of nine-block superframes");
+    snapshots_across_reset(1);
   endtask
 
   // rst_apb_n alone leaves the traffic untouched; then the requests that meet it
