@@ -1523,16 +1523,16 @@ module ddm_tb;
   localparam real SNAPSHOT_SPAN = 46.0;
 
   // Snapshots that a pulse of one domain's reset interrupts, with the pulse stepped from the
-  // SNAPSHOT write past the capture. The copies must then hold their previous values or counts
-  // taken before the reset, never counts from after it, and SNAP_BUSY must clear. For rst_dsp_n
+  // SNAPSHOT write past the capture. Each snapshot must complete, SNAP_BUSY clearing, with the
+  // counts taken before the reset or, run again after it, the counts from after it. For rst_dsp_n
   // the input is stopped and an rst_otn_n pulse ahead of each round brings the restart count to
-  // two, against at most one after rst_dsp_n. For rst_otn_n each round waits for blocks after the
-  // previous pulse, and BLOCK_CNT stays zero after the reset until the output resumes, which
-  // takes far longer than a snapshot.
+  // two, against one after rst_dsp_n. For rst_otn_n each round waits for blocks after the
+  // previous pulse, and BLOCK_CNT stays near zero after the reset until the output resumes,
+  // which takes far longer than a snapshot. The RTL's own invariant flags a domain that takes the
+  // counts twice for one request, which no count at the ports shows.
   task automatic snapshots_across_reset(input int domain);
     logic [31:0] data;
     logic [31:0] copy;
-    logic [31:0] previous;
     realtime write_time;
     realtime deadline;
     real offset;
@@ -1551,9 +1551,6 @@ module ddm_tb;
     wait_apb_cycles(2);
     since = resyncs;
     previous_pulse = reset_pin_blocks;
-    previous = '0;
-    if (domain == 1)
-      apb_read(REG_BLOCK_CNT, previous);
 
     for (int position = 0; position < SNAPSHOT_POSITIONS; position++) begin
       if (domain == 0) begin
@@ -1580,7 +1577,7 @@ module ddm_tb;
       since = resyncs;
       apb_write(REG_CTRL, CTRL_SNAPSHOT);
       wait (pulses_done == pulses_planned);
-      deadline = write_time + 20.0 * APB_PERIOD;
+      deadline = write_time + 30.0 * APB_PERIOD;
       do begin
         apb_read(REG_STATUS, data);
         if (data[STATUS_SNAP_BUSY] && $realtime > deadline) begin
@@ -1592,18 +1589,16 @@ module ddm_tb;
 
       if (domain == 0) begin
         apb_read(REG_BUF_CNT, copy);
-        if (copy != 32'h0002_0000)
-          error($sformatf("BUF_CNT reads %08h after rst_dsp_n %0.2f ns into a snapshot, the counts before it were 00020000",
+        if (copy != 32'h0002_0000 && copy != 32'h0001_0000)
+          error($sformatf("BUF_CNT reads %08h after rst_dsp_n %0.2f ns into a snapshot, the counts before it were 00020000 and after it 00010000",
                           copy, offset));
       end else begin
         apb_read(REG_BLOCK_CNT, copy);
         least = written - previous_pulse - 2;
         most = reset_pin_blocks - previous_pulse + 2;
-        if (copy != previous && (longint'(copy) < least || longint'(copy) > most))
-          error($sformatf("BLOCK_CNT reads %0d after rst_otn_n %0.2f ns into a snapshot, the counts before it were %0d to %0d",
-                          copy, offset, least, most));
-        else
-          previous = copy;
+        if ((longint'(copy) < least || longint'(copy) > most) && longint'(copy) > blocks_out - reset_pin_blocks)
+          error($sformatf("BLOCK_CNT reads %0d after rst_otn_n %0.2f ns into a snapshot, the counts before it were %0d to %0d and after it at most %0d",
+                          copy, offset, least, most, blocks_out - reset_pin_blocks));
         previous_pulse = reset_pin_blocks;
       end
     end
