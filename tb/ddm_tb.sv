@@ -546,8 +546,12 @@ module ddm_tb;
   logic [1:0] otn_reset_history = 2'b00;
   realtime reset_pin_time = 0;
 
-  always @(negedge rst_otn_n or negedge rst_dsp_n)
+  longint reset_pin_blocks = 0;
+
+  always @(negedge rst_otn_n or negedge rst_dsp_n) begin
     reset_pin_time = $realtime;
+    reset_pin_blocks = blocks_out;
+  end
 
   function automatic logic [159:0] expected_block(int superframe, int block, int lane);
     logic [95:0] data;
@@ -1311,7 +1315,9 @@ module ddm_tb;
     $display("FIGURE capacity_gbps %0.2f", gbps);
   endtask
 
-  // 90% valid input overflows the buffers
+  localparam int QUIET_SUPERFRAMES = 2;
+
+  // Full-rate input overflows the buffers, and so does one lane far ahead of the others
   task automatic test_overflow();
     config_t value;
     snapshot_t first;
@@ -1323,28 +1329,37 @@ module ddm_tb;
     int since;
     realtime deadline;
 
+    // A target above 128 would let input within the contract overflow a buffer, so the
+    // register takes 250 as 128, and 80% valid input must run with no overflow or restart.
     value = default_config();
     value.lock_good = 4'd0;
-    value.fill_target = 9'd230;
+    value.fill_target = 9'd250;
     power_up();
     apply_config(value);
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET written as 250");
     random_phases();
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = test_random(4);
     start_traffic(value);
+    alarm_quiet = 1'b1;
     wait_frame_starts(2, 8000.0, "steady output");
     snapshot(1'b1, first);
-    if (first.buffer[15:0] != 0)
-      error("overflow before the input rate was raised");
+    if (first.buffer != 32'h0001_0000)
+      error($sformatf("BUF_CNT %08h before the input rate was raised", first.buffer));
+    wait_frame_starts(QUIET_SUPERFRAMES, 8000.0, "output at 80% valid");
+    snapshot(1'b0, last);
+    if (last.buffer != 0 || resyncs != 1)
+      error($sformatf("BUF_CNT %08h and %0d restarts of the output at 80%% valid", last.buffer, resyncs - 1));
+    alarm_quiet = 1'b0;
 
     resync_ok = 1'b1;
     since = resyncs;
-    valid_share = 18;
+    valid_share = 20;
     deadline = $realtime + 12000.0;
     while (!sts_alarm) begin
       @(negedge clk_apb);
       if ($realtime > deadline) begin
-        error("sts_alarm does not rise at 90% valid input");
+        error("sts_alarm does not rise at full-rate input");
         break;
       end
     end
@@ -1373,46 +1388,45 @@ module ddm_tb;
     if (last.buffer != 0)
       error($sformatf("BUF_CNT %08h at 80%% valid after the restart", last.buffer));
 
-    // Each lane in turn runs 11 blocks ahead of the others, within the deskew window. With the
-    // high fill target it reaches the full level while the others are 29 words below it, in
-    // steady state or as the buffers fill after the last restart, so it drops alone. Its drop
-    // must raise the alarm and restart the buffers, and the input is below the sustained limit,
-    // so no other lane can overflow. The lanes are lined up before each clear, so the previous
-    // lane cannot overflow again.
+    // Each lane in turn runs 55 blocks ahead of the others while the output runs. It reaches the
+    // full level while the others are near the target, so it drops alone. Its drop must raise
+    // the alarm and restart the buffers. The lead is far beyond the deskew window, so the bench
+    // then moves the others up to it under rst_dsp_n and waits for the output before the next
+    // clear, and the previous lane cannot overflow again.
     resync_ok = 1'b1;
-    since = resyncs;
     first_lane = test_random(LANES);
     for (int round = 0; round < LANES; round++) begin
       early = (first_lane + round) % LANES;
-      for (int lane = 0; lane < LANES; lane++)
-        lead[lane] = lane == early ? 88 : 0;
-      line_up_lanes(lead);
       apb_write(REG_CTRL, CTRL_SNAPSHOT | CTRL_CLEAR);
       wait_status(STATUS_SNAP_BUSY, 1'b0, 4000.0, "a clearing snapshot");
       wait_apb_cycles(4);
       if (sts_alarm)
         error($sformatf("sts_alarm is high before lane %0d runs ahead", early));
+      for (int lane = 0; lane < LANES; lane++)
+        lead[lane] = lane == early ? 440 : 0;
+      line_up_lanes(lead);
       deadline = $realtime + 8000.0;
       while (!sts_alarm) begin
         @(negedge clk_apb);
         if ($realtime > deadline) begin
-          error($sformatf("no overflow with lane %0d 11 blocks ahead of the others", early));
+          error($sformatf("no overflow with lane %0d 55 blocks ahead of the others", early));
           break;
         end
       end
       apb_read(REG_ALARM, data);
       if (data[2:0] != 3'b001)
-        error($sformatf("ALARM reads %08h with lane %0d 11 blocks ahead", data, early));
+        error($sformatf("ALARM reads %08h with lane %0d 55 blocks ahead", data, early));
       if (verbose)
         note($sformatf("lane %0d overflowed alone", early));
+      if (round == LANES - 1) begin
+        snapshot(1'b0, last);
+        if (last.buffer[15:0] == 0 || last.buffer[31:16] == 0)
+          error($sformatf("BUF_CNT %08h after the last lane overflowed alone", last.buffer));
+      end
+      since = resyncs;
+      reset_in_step();
+      wait_resume(since, round == LANES - 1 ? 1 : 0, 12000.0, $sformatf("lane %0d overflowed alone", early));
     end
-    for (int lane = 0; lane < LANES; lane++)
-      lead[lane] = 0;
-    line_up_lanes(lead);
-    wait_resume(since, 1, 12000.0, "the overflows of single lanes");
-    snapshot(1'b0, last);
-    if (last.buffer[15:0] == 0 || last.buffer[31:16] == 0)
-      error($sformatf("BUF_CNT %08h after the last lane overflowed alone", last.buffer));
   endtask
 
   // With the input stopped at a superframe boundary, the reader holds back the largest whole
@@ -1505,6 +1519,105 @@ module ddm_tb;
                    domain == 0 ? "rst_dsp_n" : "rst_otn_n", earliest, latest));
   endtask
 
+  localparam int SNAPSHOT_POSITIONS = 40;
+  localparam real SNAPSHOT_SPAN = 46.0;
+
+  // Snapshots that a pulse of one domain's reset interrupts, with the pulse stepped from the
+  // SNAPSHOT write past the capture. Each snapshot must complete, SNAP_BUSY clearing, with the
+  // counts taken before the reset or, run again after it, the counts from after it. For rst_dsp_n
+  // the input is stopped and an rst_otn_n pulse ahead of each round brings the restart count to
+  // two, against one after rst_dsp_n. For rst_otn_n each round waits for blocks after the
+  // previous pulse, and BLOCK_CNT stays near zero after the reset until the output resumes,
+  // which takes far longer than a snapshot. The RTL's own invariant flags a domain that takes the
+  // counts twice for one request, which no count at the ports shows.
+  task automatic snapshots_across_reset(input int domain);
+    logic [31:0] data;
+    logic [31:0] copy;
+    realtime write_time;
+    realtime deadline;
+    real offset;
+    longint previous_pulse;
+    longint written;
+    longint least;
+    longint most;
+    int since;
+
+    if (domain == 0) begin
+      for (int lane = 0; lane < LANES; lane++)
+        lane_run[lane] = 1'b0;
+      pulse_reset(0, 1);
+    end else
+      pulse_reset(1, 1);
+    wait_apb_cycles(2);
+    since = resyncs;
+    previous_pulse = reset_pin_blocks;
+
+    for (int position = 0; position < SNAPSHOT_POSITIONS; position++) begin
+      if (domain == 0) begin
+        pulse_reset(1, 1);
+        wait_apb_cycles(1);
+        if (position % 8 == 0) begin
+          apb_write(REG_CTRL, CTRL_SNAPSHOT);
+          wait_status(STATUS_SNAP_BUSY, 1'b0, 400.0, "a snapshot between the rst_dsp_n rounds");
+          expect_read(REG_BUF_CNT, 32'h0002_0000, "BUF_CNT after rst_dsp_n and rst_otn_n");
+        end
+      end else begin
+        wait_resume(since, 0, 4000.0, "rst_otn_n ahead of a snapshot");
+        wait_blocks(blocks_out + 4, 1000.0, "blocks ahead of a snapshot");
+      end
+
+      // the master's setup phase starts at the next falling edge, so the write lands two
+      // rising edges from here
+      @(posedge clk_apb);
+      #0.5;
+      write_time = $realtime - 0.5 + 2.0 * APB_PERIOD;
+      offset = 0.2 + SNAPSHOT_SPAN * real'(position) / real'(SNAPSHOT_POSITIONS);
+      plan_pulse(domain, write_time + offset, 1);
+      written = blocks_out;
+      since = resyncs;
+      apb_write(REG_CTRL, CTRL_SNAPSHOT);
+      wait (pulses_done == pulses_planned);
+      deadline = write_time + 30.0 * APB_PERIOD;
+      do begin
+        apb_read(REG_STATUS, data);
+        if (data[STATUS_SNAP_BUSY] && $realtime > deadline) begin
+          error($sformatf("SNAP_BUSY stays high after %s %0.2f ns into a snapshot",
+                          domain == 0 ? "rst_dsp_n" : "rst_otn_n", offset));
+          break;
+        end
+      end while (data[STATUS_SNAP_BUSY]);
+
+      if (domain == 0) begin
+        apb_read(REG_BUF_CNT, copy);
+        if (copy != 32'h0002_0000 && copy != 32'h0001_0000)
+          error($sformatf("BUF_CNT reads %08h after rst_dsp_n %0.2f ns into a snapshot, the counts before it were 00020000 and after it 00010000",
+                          copy, offset));
+      end else begin
+        apb_read(REG_BLOCK_CNT, copy);
+        least = written - previous_pulse - 2;
+        most = reset_pin_blocks - previous_pulse + 2;
+        if ((longint'(copy) < least || longint'(copy) > most) && longint'(copy) > blocks_out - reset_pin_blocks)
+          error($sformatf("BLOCK_CNT reads %0d after rst_otn_n %0.2f ns into a snapshot, the counts before it were %0d to %0d and after it at most %0d",
+                          copy, offset, least, most, blocks_out - reset_pin_blocks));
+        previous_pulse = reset_pin_blocks;
+      end
+    end
+
+    // a snapshot after the last round gives the counts from after its reset
+    apb_write(REG_CTRL, CTRL_SNAPSHOT);
+    wait_status(STATUS_SNAP_BUSY, 1'b0, 400.0, "the snapshot after the interrupted ones");
+    if (domain == 0)
+      expect_read(REG_BUF_CNT, 32'h0001_0000, "BUF_CNT after the last rst_dsp_n");
+    else begin
+      apb_read(REG_BLOCK_CNT, copy);
+      if (longint'(copy) > blocks_out - reset_pin_blocks)
+        error($sformatf("BLOCK_CNT %0d is not from after the last rst_otn_n", copy));
+    end
+    note($sformatf("%0d snapshots with %s from %0.1f to %0.1f ns after the SNAPSHOT write", SNAPSHOT_POSITIONS,
+                   domain == 0 ? "rst_dsp_n" : "rst_otn_n", 0.2,
+                   0.2 + SNAPSHOT_SPAN * real'(SNAPSHOT_POSITIONS - 1) / real'(SNAPSHOT_POSITIONS)));
+  endtask
+
   // rst_dsp_n alone in mid-traffic, after two applies and during an apply
   task automatic test_reset_dsp();
     config_t first_value;
@@ -1573,6 +1686,8 @@ module ddm_tb;
     expect_no_comp_errors(counters, "after the rst_dsp_n pulses");
     if (counters.buffer[15:0] != 0)
       error("overflow counted in the rst_dsp_n run");
+
+    snapshots_across_reset(0);
   endtask
 
   // rst_otn_n pulses released near the end of a superframe, when every lane's start block of
@@ -1649,6 +1764,7 @@ module ddm_tb;
   // rst_otn_n alone in mid-traffic, and the requests that meet it
   task automatic test_reset_otn();
     config_t value;
+    int lead[LANES];
     snapshot_t first;
     snapshot_t counters;
     logic [31:0] data;
@@ -1755,6 +1871,20 @@ module ddm_tb;
     expect_no_comp_errors(counters, "rst_otn_n run");
     if (counters.buffer[15:0] != 0)
       error("overflow counted in the rst_otn_n run");
+
+    // superframes of nine blocks, so that the output resumes soon after each pulse of the sweep
+    value.marker = MARKER_A;
+    value.sf_blocks = 8'd8;
+    value.deskew = 9'd32;
+    value.fill_target = 9'd3;
+    since = resyncs;
+    apply_config(value);
+    for (int lane = 0; lane < LANES; lane++)
+      lead[lane] = 0;
+    line_up_lanes(lead);
+    void'(switch_traffic(value, 1'b0));
+    wait_resume(since, 1, 12000.0, "the apply of nine-block superframes");
+    snapshots_across_reset(1);
   endtask
 
   // rst_apb_n alone leaves the traffic untouched; then the requests that meet it
@@ -2116,6 +2246,31 @@ module ddm_tb;
     expect_no_comp_errors(counters, "lane 3 beyond the window");
   endtask
 
+  // Moves every lane on to the amplitude that the lane furthest ahead sends next
+  task automatic lanes_in_step();
+    longint furthest;
+    @(posedge clk_dsp);
+    furthest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_position(lane) > furthest)
+        furthest = lane_position(lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pause[lane] = 0;
+      skip_amplitudes(lane, int'(furthest - lane_position(lane)));
+    end
+  endtask
+
+  // Holds rst_dsp_n while every lane moves on to the lane furthest ahead
+  task automatic reset_in_step();
+    @(posedge clk_dsp);
+    #0.3;
+    rst_dsp_n = 1'b0;
+    lanes_in_step();
+    repeat (3) @(posedge clk_dsp);
+    #0.4;
+    rst_dsp_n = 1'b1;
+  endtask
+
   // Lane 3 loses lock and relocks
   task automatic test_lock_loss();
     config_t value;
@@ -2237,6 +2392,45 @@ module ddm_tb;
     expect_no_comp_errors(counters, "a marker missed in CHECK");
     if (counters.buffer[15:0] != 0)
       error("overflow while lane 0 locked two superframes late");
+
+    // Superframes of 14 blocks are shorter than a lane's latency, so every lane still holds its
+    // start block of the previous superframe when lane 6 misses a marker. A lock loss flushes
+    // the lane, and the output must resume at a superframe that all eight lanes deliver whole.
+    value.marker = MARKER_DEFAULT;
+    value.sf_blocks = 8'd13;
+    value.lock_good = 4'd0;
+    value.lock_bad = 4'd1;
+    value.deskew = 9'd32;
+    value.fill_target = 9'd64;
+    valid_common = 1'b1;
+    since = resyncs;
+    apply_config(value);
+    lanes_in_step();
+    void'(switch_traffic(value, 1'b0));
+    wait_resume(since, 2, 12000.0, "the apply of 14-block superframes");
+    short_superframe_loss(value);
+
+    // with LOCK_GOOD 2 lane 6 relocks three superframes after its miss
+    value.lock_good = 4'd2;
+    since = resyncs;
+    apply_config(value);
+    wait_resume(since, 2, 12000.0, "the apply of LOCK_GOOD 2");
+    short_superframe_loss(value);
+  endtask
+
+  // Lane 6 misses one marker with LOCK_BAD 1 and all lanes in step
+  task automatic short_superframe_loss(input config_t value);
+    int faulty;
+    int since;
+
+    since = resyncs;
+    faulty = latest_superframe() + 2;
+    marker_fault[fault_key(6, faulty, 0)] = test_random(32);
+    wait_sent(faulty + 1, 4000.0, "past lane 6's missed marker");
+    wait_resume(since, 2, 12000.0, $sformatf("lane 6 lost lock with LOCK_GOOD %0d", value.lock_good));
+    if (resume_superframe <= faulty + int'(value.lock_good))
+      error($sformatf("output resumes at superframe %0d, lane 6 missed marker %0d and locks again at %0d",
+                      resume_superframe, faulty, faulty + 1 + int'(value.lock_good)));
   endtask
 
   // Blocks with a wrong composition, and counters cleared while they count
@@ -2441,8 +2635,13 @@ module ddm_tb;
     expect_read(REG_FRAME, 32'h0000_FFFF, "FRAME all ones");
     apb_write(REG_DESKEW, 32'hFFFF_FFFF);
     expect_read(REG_DESKEW, 32'h1FF, "DESKEW all ones");
+    // a fill target above 128 is stored as 128
     apb_write(REG_FILL_TARGET, 32'hFFFF_FFFF);
-    expect_read(REG_FILL_TARGET, 32'h1FF, "FILL_TARGET all ones");
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET all ones");
+    apb_write(REG_FILL_TARGET, 32'd129);
+    expect_read(REG_FILL_TARGET, 32'd128, "FILL_TARGET written as 129");
+    apb_write(REG_FILL_TARGET, 32'd127);
+    expect_read(REG_FILL_TARGET, 32'd127, "FILL_TARGET written as 127");
     apb_write(REG_ALARM_MASK, 32'h0);
     expect_read(REG_ALARM_MASK, 32'h0, "ALARM_MASK zero");
     apb_write(REG_COMP, 32'h0);
