@@ -281,11 +281,14 @@ sources-top: $(BUILD)/ddm_top/2_pdn.odb
 
 # Floorplan and scan check
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad
-check_floorplan = $(call level_env,$(1)) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
-  | tee $(BUILD)/$(1)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan|Error)"
+check_floorplan = mkdir -p $(BUILD)/$(1)/logs; $(call level_env,$(1)) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+  2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan|Error)"
 check-floorplan-lane: $(BUILD)/ddm_lane/3_place.odb
 	@$(call check_floorplan,ddm_lane)
-check-floorplan-top: $(BUILD)/ddm_top/3_place.odb
+# The top's check reads the placed database as it stands and fails if it is missing. It has no stage
+# prerequisite, because make signoff places the top on the lane's early views and a make without
+# LANE_VIEWS=early would place it again on the routed lane's.
+check-floorplan-top:
 	@$(call check_floorplan,ddm_top)
 
 # The check must fail on settings that miss targets, and name each miss
@@ -300,9 +303,40 @@ check-floorplan-bad: $(BUILD)/ddm_lane/3_place.odb
 
 # CI: the lane through placement, which fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unpowered cell, then the floorplan and scan check
-.PHONY: ci-lane
+.PHONY: ci-lane ci-top check-floorplan-top-open check-floorplan-top-bad
 ci-lane: place-lane check-floorplan-bad
 	$(MAKE) check-floorplan-lane
+
+# CI: the top through placement on the lane's early views (make ci sets LANE_VIEWS=early), then its check.
+# Its failures must be exactly the targets whose rows stand in signoff/pending, given here as target:row.
+# A listed target that passes fails the step too, since its row is then stale.
+TOP_FLOORPLAN_OPEN := utilization_start:top_utilization
+TOP_FLOORPLAN_LOG := $(BUILD)/ddm_top/logs/check_floorplan.log
+ci-top: check-floorplan-top-open check-floorplan-top-bad
+check-floorplan-top-open: $(BUILD)/ddm_top/3_place.odb
+	@$(call check_floorplan,ddm_top) || true
+	@grep -q '^check_floorplan:' $(TOP_FLOORPLAN_LOG) || { echo "check_floorplan did not finish on ddm_top"; exit 1; }
+	@status=0; \
+	open=$$(for pair in $(TOP_FLOORPLAN_OPEN); do if grep -q "^$${pair#*:} " signoff/pending; then echo "$${pair%%:*}"; fi; done); \
+	for target in $$(awk '$$1 == "FAIL" {print $$2}' $(TOP_FLOORPLAN_LOG)); do \
+	  if echo "$$open" | grep -qx "$$target"; then echo "$$target fails, as signoff/pending lists"; \
+	  else echo "$$target fails, and no row of signoff/pending lists it"; status=1; fi; \
+	done; \
+	for target in $$open; do \
+	  grep -q "^FAIL $$target " $(TOP_FLOORPLAN_LOG) || { echo "$$target no longer fails, so its row in signoff/pending is stale"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a top with one SRAM mirrored and bare on its pin side and an OTUC pin moved north
+TOP_DAMAGE := tests/cases/ddm_top_damage.tcl
+check-floorplan-top-bad: $(BUILD)/ddm_top/3_place.odb
+	@if FLOORPLAN_DAMAGE=$(TOP_DAMAGE) $(call level_env,ddm_top) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(BUILD)/ddm_top/logs/check_floorplan_bad.log 2>&1; then echo "check_floorplan passed $(TOP_DAMAGE)"; exit 1; fi
+	@grep -E '^(damage|FAIL (macros|pin_sides) )' $(BUILD)/ddm_top/logs/check_floorplan_bad.log || true
+	@for pattern in '^FAIL macros .* MY' '^FAIL macros .*no keep-out on its pin side' '^FAIL pin_sides .*otuc_valid on north'; do \
+	  grep -q "$$pattern" $(BUILD)/ddm_top/logs/check_floorplan_bad.log || { echo "check_floorplan missed $$pattern"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on $(TOP_DAMAGE) as it should"
 
 include ci.mk
 include model/model.mk

@@ -34,10 +34,11 @@ fourstate-bad:
 	  echo "fourstate passed a design with an unreset output"; exit 1; fi
 	@echo "fourstate failed on tests/cases/fourstate_no_reset.patch as it should"
 
-# The README's test command
+# The README's test command. The top is built on the lane's early views, as make signoff builds it up to its
+# detailed route.
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-lane-function model-test ci-lane synth-top fourstate fourstate-bad own-bad
-	$(MAKE) ci-early
+	$(MAKE) -j 4 --output-sync=target LANE_VIEWS=early ci-function ci-lane-function model-test ci-lane ci-top ci-early \
+	  fourstate fourstate-bad own-bad
 
 # The project's own sign-off scripts
 include scripts/own.mk

@@ -17,12 +17,22 @@ proc box_area {box} {
 }
 proc layer_number {name} { return [string range $name 1 end] }
 
+# A missing database fails the check
+if {![file exists $database]} {
+  result 0 database "$database is missing"
+  exit 1
+}
+
 source $settings
 foreach lib [lsort [glob $out/liberty/*.lib]] { read_liberty $lib }
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_db $database
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
+
+# Faults of a failure test, in memory only
+if {[info exists ::env(FLOORPLAN_DAMAGE)]} { source $::env(FLOORPLAN_DAMAGE) }
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 

@@ -24,7 +24,8 @@ field = $(word $(1),$(subst -, ,$*))
 .PHONY: own own-lane own-top own-bad
 own: own-lane own-top
 own-lane: hold-buffers-lane clock-tree-lane cell-mix-lane scan-shift-lane scan-enable-lane
-own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top first-stages-top scan-enable-top ir-drop-top
+own-top: hold-buffers-top clock-tree-top cell-mix-top flat-timing scan-shift-top first-stages-top scan-enable-top ir-drop-top \
+  check-floorplan-top
 
 # Hold-buffer area of each level, with the hold slack of every corner and mode
 .PHONY: hold-buffers-lane hold-buffers-top
