@@ -117,14 +117,32 @@ It runs the sign-off checks `lock`, `design`, `bench` and `mutants` on the top a
 `design` and `bench` on the lane, the reference model's round trips, the lane flow through
 placement with its floorplan and scan check (which must also fail on a bad settings file),
 the four-state reset runs (which must also fail on a design whose output valid has no
-reset), top synthesis, the project's own sign-off scripts on bad inputs (each must fail), and
-`signoff run --early` on both levels. It took 16 to 23 minutes in a clean clone.
+reset), the project's own sign-off scripts on bad inputs (each must fail), and
+`signoff run --early` on both levels.
+
+CI also places the top on the lane's early views, as `make signoff` does, and runs the same
+floorplan and scan check on it (`make ci-top`). There the check must fail on exactly the
+targets whose rows stand in signoff/pending, which today is `utilization_start` under the row
+`top_utilization`. A listed target that passes fails the step as well, since its row is then
+stale. The check must also fail `macros` and `pin_sides` on a damaged copy of the placed top
+in memory: tests/cases/ddm_top_damage.tcl turns the lowest SRAM to MY, cuts its west keep-out
+and moves otuc_valid to the north edge.
+
+| `make ci` from an empty build, 15 cores shared with another build | Wall time |
+|---|---|
+| lane placed, top synthesized, `signoff run --early` after the rest | 13.5 and 16.5 min |
+| top placed and checked, `signoff run --early` beside the rest | 21.0 and 20.1 min |
+
+The top's chain now sets the time. From the lane's placement it takes 12 min: the lane's
+tree stage (309 s at 8 threads), its early views (109 s), the top's floorplan, grid, scan and
+placement (290 s) and the two checks (12 s).
 
 `make signoff` builds both levels from the checkout to GDS and the lane's hand-off views, runs
 `signoff run` on each level and then the project's own scripts (`make own`): hold-buffer area,
 clock insertion and skew, SLVT share and utilization, flat timing of the top with its lanes, a
 scan shift through every chain, the structure that the shift SDCs' false paths rest on (the
-synchronizers' first stages and the scan enables), and the top's static drop with the SRAMs
+synchronizers' first stages and the scan enables), the top's floorplan and scan check on its
+placed database (`make check-floorplan-top`), and the top's static drop with the SRAMs
 at 1.5 mW (`make ir-drop-top`). It also checks that the top's committed feed points
 (signoff/ddm_top_sources.toml) are the grid's bump sites (`make sources-top`). The levels run
 side by side with pinned thread counts: the top is built up to its detailed route on the
@@ -146,7 +164,8 @@ Other targets: each stage of each level (`make synth-lane` through `make gds-lan
 `make early-views-lane` for views from the lane's clock-tree database, on which
 `make LANE_VIEWS=early` builds the top up to its detailed route while the lane is routed,
 and `make synth-top` through `make gds-top`), `make check-floorplan-lane`
-and `make check-floorplan-top`, `make ir-probe-top` (static drop of the top's grid stage),
+and `make check-floorplan-top` (which reads the placed top as it stands, never rebuilds it,
+and fails when it is missing), `make ir-probe-top` (static drop of the top's grid stage),
 `make ir-drop-bad` (the own ir check on a grid fed at one bump point a rail, which must fail),
 `make handoff` (each level's final database, GDS, LEF, Liberty and SPEF at each corner,
 netlist and SDC into build/handoff), `make own-lane`, `make own-top`, `make own-bad`,
@@ -175,4 +194,4 @@ the Debian packages among them.
 | scripts/ | the floorplan check, the four-state check and the project's own sign-off scripts |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | the table of runs and a record of each run that decided something |
-| tests/cases/ | test inputs that the project writes (vectors, bad settings, a bad patch, and small hand-written netlists, SPEF and SDC on which each own script must fail) |
+| tests/cases/ | test inputs that the project writes (vectors, bad settings, a bad patch, a script that damages the placed top's floorplan, and small hand-written netlists, SPEF and SDC on which each own script must fail) |
