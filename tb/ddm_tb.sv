@@ -2409,6 +2409,7 @@ module ddm_tb;
     void'(switch_traffic(value, 1'b0));
     wait_resume(since, 2, 12000.0, "the apply of 14-block superframes");
     short_superframe_loss(value);
+    apply_with_starts_in_flight(value);
 
     // with LOCK_GOOD 2 lane 6 relocks three superframes after its miss
     value.lock_good = 4'd2;
@@ -2431,6 +2432,52 @@ module ddm_tb;
     if (resume_superframe <= faulty + int'(value.lock_good))
       error($sformatf("output resumes at superframe %0d, lane 6 missed marker %0d and locks again at %0d",
                       resume_superframe, faulty, faulty + 1 + int'(value.lock_good)));
+  endtask
+
+  // APPLY of the same configuration while every lane's start block is in its dematchers. A start
+  // left in by the cfg write comes out after the lane relocks, and all eight lanes pair it. The
+  // scoreboard takes the jump from that cut superframe to the next start as another restart, so
+  // the restarts are counted here.
+  task automatic apply_with_starts_in_flight(input config_t value);
+    realtime deadline;
+    bit ready;
+    int superframe;
+    int resumed;
+    int since;
+
+    write_config(value);
+    superframe = latest_superframe() + 1;
+    deadline = $realtime + 4000.0;
+    do begin
+      @(negedge clk_dsp);
+      ready = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (gen_superframe[lane] != superframe || gen_block[lane] < 3)
+          ready = 1'b0;
+      if ($realtime > deadline) begin
+        error($sformatf("timeout waiting for every lane to send block 2 of superframe %0d", superframe));
+        return;
+      end
+    end while (!ready);
+
+    since = resyncs;
+    apb_write(REG_CTRL, CTRL_APPLY);
+    for (int lane = 0; lane < LANES; lane++)
+      if (gen_superframe[lane] != superframe || gen_block[lane] > blocks_of(superframe) - 2)
+        error($sformatf("lane %0d is at superframe %0d block %0d when the APPLY write ends, too close to the marker of %0d",
+                        lane, gen_superframe[lane], gen_block[lane], superframe + 1));
+    wait_status(STATUS_APPLY_BUSY, 1'b0, 4000.0, "the apply with the starts in flight");
+    wait_resume(since, 0, 12000.0, $sformatf("the apply in superframe %0d", superframe));
+    resumed = resume_superframe;
+    wait_frame_starts(2, 4000.0, "two superframes after the apply with the starts in flight");
+    if (resumed <= superframe)
+      error($sformatf("output resumes at superframe %0d, whose start blocks were in the lanes when the apply reached them",
+                      resumed));
+    if (resyncs != since + 1)
+      error($sformatf("%0d restarts of the output after one apply in superframe %0d, the first at superframe %0d",
+                      resyncs - since, superframe, resumed));
+    if (verbose)
+      note($sformatf("apply in superframe %0d, output resumes at %0d", superframe, resumed));
   endtask
 
   // Blocks with a wrong composition, and counters cleared while they count
