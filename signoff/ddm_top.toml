@@ -84,9 +84,9 @@ reason = "scan entry into the lanes' chains, which moves data only in shift mode
 
 [[crossing]]
 scheme = "other"
-from = ["apb_prdata_reg[14]", "apb_pready_reg", "g_buffer[1].ren_odd_reg", "g_buffer[5].ren_odd_reg", "g_buffer[3].u_rd_ctrl.start_addr_reg[1]", "otuc_data_reg[74]", "otuc_data_reg[142]", "u_reasm.stage_high_reg[214]", "u_status_cdc.block_counter_reg[16]", "u_status_cdc.buf_held_reg[26]", "u_status_cdc.lane_held_reg[38]", "u_status_cdc.lock_lost_count_reg[75]", "u_lane*.scan_out"]
+from = ["g_buffer[1].ren_even_reg", "g_buffer[3].u_rd_ctrl.start_addr_reg[0]", "g_buffer[7].ren_odd_reg", "otuc_data_reg[74]", "otuc_data_reg[134]", "staged_fill_target_reg[1]", "sts_lock_reg[5]", "u_reasm.stage_high_reg[212]", "u_reasm.stage_signs_reg[416]", "u_status_cdc.buf_held_reg[7]", "u_status_cdc.lane_held_reg[34]", "u_status_cdc.lock_lost_count_reg[75]", "u_lane*.scan_out"]
 to = ["scan_out"]
-reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (release 1.0, the top's scan_chains.rpt)"
+reason = "chain tails into the scan_out ports, timed against clk_test; they carry data only in shift mode, with clk_test alone. The tails follow the stitching by placement, so this list is the build's (release 1.2, the top's scan_chains.rpt)"
 
 [[crossing]]
 scheme = "qualified"
