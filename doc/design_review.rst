@@ -563,7 +563,8 @@ Faults found later
        on a tree stage that also padded the hold cells (P32), read the latest clk_otn register
        at 340.1 ps (derated), 16.7 ps later than with it, so clk_otn may come near its 350 ps
        once routed; the spine's repeaters are the next lever.
-     - open: the next release run
+     - run Release 1.2: no width or bend marker on the spine, and clk_otn reaches its
+       latest register 337.4 ps after the pin (own script, at most 350)
    * - P30
      - The global-route stage repaired slew and capacitance on the route from before its own
        buffers and the hold buffers were legalized and routed. On the lane's final route 38
@@ -603,8 +604,9 @@ Faults found later
        24.2 um2 at the tree stage and 41.9 um2 at global route (the global-route stage's 408
        hold buffers stand beside the pins), with hold met at global route. Spreading them
        again in each global-route round held it at 25.3 um2, but left hold at FF 5.2 ps short
-       after the last round, so that stays out. Not yet routed in detail.
-     - open: the next release run
+       after the last round, so that stays out.
+     - run Release 1.2: no violation at the corner, and lvs passes; hold at FF still misses
+       by 9.0 ps on 4 scan inputs once routed (P36)
    * - P33
      - The top's SRAM write chains are sized from release 1.0's latency of the lane's
        write-port registers on its tree stage (293 ps at SS, 193 at FF). The routed lane of
@@ -613,6 +615,37 @@ Faults found later
        SS, against at most 100, while every SRAM clock pin keeps at least 27.8 ps at FF.
      - moderate
      - Open. The chains take the routed lane's latency, read on the lane's final views.
+     - open
+   * - P34
+     - The lane's dealer drives its 64 sign registers from gated leaf nets, and in the run
+       Release 1.2 one leaf, clknet_4_11__leaf_u_deal.block_clk (a BUFx12 at (161, 14) um),
+       reaches 11 registers spread from (147, 44) to (184, 13) um over 24.5 fF of wire. Three
+       of them see 63.1 ps of clock slew at TT, against 60. The tree stage's clock repair
+       found no nearer leaf of the same tree that is no later.
+     - moderate
+     - Open. The tree stage splits a leaf whose sinks spread beyond a set distance, or the
+       dealer's sign registers are kept together at placement.
+     - open
+   * - P35
+     - The lane's abstract covers its whole outline on M6 with one obstruction. At the top the
+       router brings strip nets down from an M7 track at the lanes' east edge to M6, and the
+       M6 landing of the via reaches into the obstruction: 6 shorts and 6 cut-spacing markers
+       at x 264.44 to 264.56 um in the run Release 1.2, on lanes 0, 1, 3, 4 and 6, and 4 of
+       sign-off's V6 spacing markers. An engineering change that routed the nets again went
+       over the whole top and was stopped for lack of memory.
+     - serious
+     - Open. A routing blockage on M6 and M7 over the last 0.3 um of each lane's east edge,
+       or the lane's obstruction shrunk by the pin-access margin, before the top's global
+       route.
+     - open
+   * - P36
+     - The global-route stage meets hold at FF on the scan inputs' paths, but their routed
+       wires are faster than its estimates: in the run Release 1.2, scan_in[96] and 3 more miss
+       hold at FF by up to 9.0 ps once routed, after the engineering change stage's flavor
+       swaps (12.9 ps before them).
+     - moderate
+     - Open. The global-route stage's hold repair keeps a margin on the scan input paths of
+       at least the routed difference.
      - open
 
 Clock plan review

@@ -202,3 +202,67 @@ passes with both lane runs. The mutant draw is the one of commit 10700ff, which 
 
 Survivor 19 is the extra-read case of survivor 18 above, on another lane's SRAM, and 93 is
 unchanged. The earlier survivor 109 (normalize_continue) is not in this draw.
+
+Lock loss, FILL_TARGET and snapshot mends
+-----------------------------------------
+
+Commit a71c7ab mends three faults of the RTL, and the bench gained a check for each, each
+folded into an existing run, since the bench already has its twelve. Each check was run on
+the RTL before the mend (aa2d4c9) and fails there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - On the RTL before the mend
+   * - ``lock_loss``
+     - 14-block superframes (SF_BLOCKS 13, LOCK_GOOD 0, LOCK_BAD 1, DESKEW_WINDOW 32), one
+       label of lane 6's marker changed; every block after the restart is checked in order,
+       and again with LOCK_GOOD 2
+     - expected superframe 44 block 1 lane 6, got a block whose signs say superframe 45
+       block 1 lane 6
+   * - ``overflow``, ``apb``
+     - FILL_TARGET written as 250 reads 128, and at 80% valid no overflow, restart or alarm
+       follows; all ones and 129 read 128, 127 reads 127
+     - FILL_TARGET written as 250: 0x034 reads 000000fa, expected 00000080; sts_alarm rises
+       1.7 us later at 80% valid
+   * - ``reset_dsp``, ``reset_otn``
+     - a short reset pulse of the run's domain at 40 positions from 0.2 to 45.1 ns after a
+       SNAPSHOT write; each snapshot completes within 30 clk_apb cycles with the counts from
+       before or from after the reset, and the RTL's invariant fails a domain that takes the
+       counts twice for one request
+     - with only the invariant added to the earlier RTL: clk_dsp took the snapshot counts
+       twice for one request (``reset_dsp``), clk_otn took the snapshot counts twice for one
+       request (``reset_otn``)
+
+At the ports the snapshot fault looks like a snapshot run again after the reset, which the
+mended RTL does on purpose, so only the invariant tells them apart. The invariant is
+simulation code, and mutants run without it.
+
+The overflow run's earlier rounds relied on targets above 128 to overflow. They now run at
+full-rate input, and the single-lane rounds lead by 55 blocks. The bench took 31.2 s
+(rtl_simulation_s) on the mended RTL, under the 40 s that the sign-off command asks for, on a
+loaded machine.
+
+The lane's sign-off mutant run of release 1.2 left survivor 3, the cfg write's flush stuck at
+0 in the new ``flush | sts_lock_lost``, since none of the lane's runs applied a configuration
+while a superframe start was inside the lanes. ``lock_loss`` now applies the configuration
+with every lane's start block in its dematchers and requires the output to resume at the next
+whole superframe. With the flush cut by hand the run fails ("output resumes at superframe 51,
+whose start blocks were in the lanes when the apply reached them"), and the lane's
+``--only mutants`` run caught 28 of 30 and 17 of 20, survivor 3 among the caught.
+
+The top's mutant run of release 1.2 caught 29 of 30 and 18 of 20, with three survivors:
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/ddm_sram.sv:13: g_buffer[1].u_rd_ctrl.ren_odd stuck at 1 at pin ren_in of g_buffer[1].u_sram_odd.u_ram
+   survivor 93 (control): rtl/ddm_rd_ctrl.sv:123: g_buffer[0].u_rd_ctrl.u_wr_sync.rst_n stuck at 1
+   survivor 104 (control): rtl/ddm_status_cdc.sv:194: u_status_cdc.otn_settle[0] inverted
+
+Survivors 20 and 93 are the earlier ones. Survivor 104 is a miss of the bench that stays
+open: with the settle bit inverted, the clk_otn end arms on the synchronizer's refill after
+its reset and can take the counts again for a request from before the reset, which is the
+fault that the mend removes. The ports show no difference in a zero-delay simulation, and the
+invariant that shows it does not run under mutants.

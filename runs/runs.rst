@@ -333,6 +333,28 @@ and DRC stay empty until a run reaches the clock tree and routing.
      - 54 after 12 iterations; 45 sign-off markers, 8 shorts
      - 4,706
      - release_1_1.rst
+   * - Release 1.2, from an empty build, lane
+     - a71c7ab
+     - sign-off run: SIGNOFF FAIL on clocks (3 clock pins at 63.1 ps at TT); again with the
+       row ddm_lane:clocks pending: SIGNOFF OPEN (clocks)
+     - +15.0 (sign-off)
+     - 0
+     - met at every corner and mode
+     - 0
+     - 0 after the detailed route
+     - 11,066
+     - release_1_2.rst
+   * - Release 1.2, from an empty build, top
+     - a71c7ab
+     - sign-off run: SIGNOFF FAIL (crossings, lvs; open routing, drc, slack, electrical,
+       levels, goals); again with this run's pending list and chain tails: @TOP2@
+     - +28.2 (sign-off)
+     - 0
+     - -9.0 ps at FF on scan_in[96]
+     - 0
+     - 12 after 11 iterations (6 shorts); 4 sign-off markers
+     - 4,721
+     - release_1_2.rst
 
 Stage times
 -----------
@@ -418,3 +440,41 @@ phases.
    * - own scripts
      - 
      - 629 (both levels), 5
+
+Wall seconds and threads of each stage of the run Release 1.2 (stages on commit a71c7ab),
+on a machine that also ran continuous integration and testbench runs, in the same four
+phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane (s, threads)
+     - Top (s, threads)
+   * - synthesis
+     - 177, 1
+     - 43 and 53, 1 (once for each set of lane views)
+   * - floorplan, grid, scan
+     - 9, 48, 8 at 15
+     - 14, 107, 13 at 5
+   * - placement
+     - 168, 15
+     - 102, 5
+   * - clock tree
+     - 221, 15
+     - 799, 5
+   * - global route
+     - 328, 9
+     - 485, 5
+   * - detailed route
+     - 2,605, 9
+     - 3,575, 5 (11 iterations, 12 violations)
+   * - extraction, engineering change, final
+     - 29, 156, 197 at 9
+     - 19, 103, 98 at 9
+   * - sign-off
+     - 1,601 (26.7 min), 5
+     - 3,424 (57.1 min), 9
+   * - own scripts
+     - 
+     - 802 (both levels), 5

@@ -9,55 +9,53 @@ through elastic buffers of sixteen two-clock SRAMs and leave in superframe order
 thresholds and reads lock, slip and error counters. The lane (`ddm_lane`) is hardened once
 and placed eight times in the top (`ddm_top`).
 
-![Routed ddm_lane, 260.1 x 67.5 um](runs/img/ddm_lane_route_release1_1.png)
+![Routed ddm_lane, 260.28 x 67.5 um](runs/img/ddm_lane_route_release1_2.png)
 
-The routed lane above and the routed top in runs/img/ddm_top_route_release1_1.png come from the
-run Release 1.1 (folder runs/).
+The routed lane above and the routed top in runs/img/ddm_top_route_release1_2.png come from the
+run Release 1.2 (folder runs/).
 
 ## Status
 
-Release 1.1 is **not signed off**. Its figures come from the run Release 1.1: `make signoff`
-from an empty build folder on commit 2823f3b, the first to run from start to end on one
-commit, in 2 h 29.6 min on 15 cores. The sign-off runs' pending list is that of commit
-ec9cd56, and the lane's second sign-off run (below) ran on the same build.
+Release 1.2 is **not signed off**. Its figures come from the run Release 1.2: `make signoff`
+from an empty build folder, whose stages ran on commit a71c7ab and whose sign-off runs and
+own scripts ran on commit 0db0cfd, which changes no input of any stage. Both sign-off runs
+were repeated on the same build, the lane's on commit 68a4b64 and the top's on commit
+75d9f61, with the pending list of this run's results and the crossings list of its scan
+chain tails; those commits change no stage input either. The RTL is that of commit a71c7ab,
+with the three mends below.
 
-The lane passes every item of its sign-off: setup and hold at SS, TT and FF in both modes,
-clock-pin slew, electrical slew, routing, lvs, drc, parasitics, gatesim, bench, coverage,
-mutants and ir. Its first run ended SIGNOFF FAIL only because its two pending rows had nothing
-under them any more; they left the list in commit ec9cd56, and its second run on the same
-build ended **SIGNOFF PASS** (28 checks passed, the record check among them). Of the own targets the lane misses its skew: 101.1 ps at
-SS, against 80, since its global route takes the sign store's clock nets round the lane's
-congested centre (design review P31).
+The lane meets every item of its sign-off but one: setup and hold at SS, TT and FF in both
+modes (+15.0 and +6.2 ps), electrical slew, routing, lvs, drc, parasitics, gatesim, bench,
+coverage, mutants and ir pass, and 3 of its 11,880 clock pins have 63.1 ps of slew at TT,
+against 60. They hang on one leaf net of the dealer's tree whose registers the placement
+spread over 37 by 31 um (design review P34). Its second sign-off run, with that row in the pending list, ended SIGNOFF OPEN (27 checks passed, the record check among them; open: clocks). Of the own targets the
+lane misses its skew: 95.0 ps at SS, against 80 (design review P31).
 
-The top ends **SIGNOFF FAIL**. Setup is met at every corner in both modes (+9.1 ps at SS),
-and clocks, crossings, gatesim (24 of 24), bench, coverage, mutants, power and ir pass
-(1.14% on VDD and 1.78% on VSS with each SRAM at its Liberty's 4.31 mW). It fails routing,
-drc and lvs on two faults of this build: the clk_otn spine's double-width wires break the
-kit's width and rectangle rules on M5 to M7 (design review P29, now taken out of the flow),
-and the scan inputs' hold cells crowd the strip's south-east corner under the south pins,
-where 8 shorts remain (P32); on the same nets hold at FF misses by 14.5 ps on scan_in[69].
-Open are 4 pins over the slew limit at SS (worst 343.7 ps), the levels check, which read the
-lane's first run and not its passing second one, and the die area.
+The top ends **SIGNOFF FAIL**. @TOP_VERDICT@ Setup is met at every corner in both modes
+(+28.2 ps at SS), and clocks, crossings, lvs, gatesim (24 of 24), bench (18 of 18), coverage,
+mutants, power and ir pass (@TOP_IR@). The clk_otn spine's double-width markers and the shorts
+at the strip's south-east corner of Release 1.1 are gone. Open are 6 router shorts and 4 V6
+spacing markers at x 264.5 um, where strip nets' vias from M7 to M6 reach into the lanes'
+M6 obstruction at their east edge (P35); hold at FF 9.0 ps short on scan_in[96] (4 endpoints), on
+paths that the global route met and whose routed wires are faster (P36); 2 pins over the slew
+limit at SS (worst 332.6 ps); the levels check, which reads the lane's failing run; and the
+die area (187,790 um2 against 183,000).
 
 The project's own scripts pass the scan shift through all 24 lane chains and 204 top chains,
-the scan structure, flat setup at every corner in both modes, clk_otn (305.0 ps, 26.2 ps of
-skew) and clk_apb, every SRAM clock lead at FF (at least 27.8 ps), the hold-buffer areas, the
-SLVT share and the static drop at 1.5 mW. They miss clk_dsp's insertion (632.7 ps) and skew
-(101.5 ps in a lane, 115.8 ps across), all from the lane's tree; flat hold at FF (-14.5 ps,
-as at sign-off); the SRAM write clocks' lead at SS (123.4 to 125.8 ps, at most 100), since
-the top's write chains were sized for the lane's earlier latency (P33); and the top's strip
-at 26.5% against 52% (P1 and P13).
+the scan structure, flat setup at every corner in both modes, clk_dsp's skew across lanes
+and top (99.3 ps), clk_otn (337.4 ps, 37.0 ps of skew) and clk_apb, the hold-buffer areas,
+the SLVT share, the top's floorplan and scan check but its utilization, and the static drop
+at 1.5 mW. They miss clk_dsp's insertion (625.4 ps) and skew in a lane (95.0 ps), both from
+the lane's tree; flat hold at FF (-9.0 ps, as at sign-off); the SRAM write clocks' lead at
+SS (104.1 to 109.9 ps, at most 100, design review P33) and one read clock's lead at FF
+(21.7 ps, at least 25); and the top's strip at 26.6% against 52% (30.6% in the floorplan
+check, P1 and P13).
 
-`make handoff` was not run on this build: a picture target, run without the LANE_VIEWS that
-the top was built with, rebuilt the top's stages up to placement in the release build folder
-after its sign-off. The picture targets no longer depend on the stages' targets.
-
-Every open item stands in signoff/pending with its figure and cause, and the design review
-lists the faults behind them (P29 to P33 for this run). Since the run the flow routes the
-clk_otn spine at the default width (P29) and its tree stage spreads the scan inputs' hold
-cells over the strip's south end (P32). Both were judged at global route on this run's
-placement (clk_otn's latest register at 340.8 ps derated, and 41.9 um2 of cells in the
-corner's 10 x 10 um against 76.4); no detailed route or sign-off has run on them yet.
+An engineering change that adds hold buffers on the 4 scan inputs and routes the 6 nets
+again was tried on a copy of this build: its detailed route went over the whole top and was
+stopped for lack of memory, so it is not in the flow (run record Release 1.2).
+`make handoff` and `signoff run --release` were not run, since items fail. Every open item
+stands in signoff/pending with its figure and cause.
 
 ### RTL changes after the freeze
 
@@ -77,6 +75,20 @@ P20); the invariants are simulation code outside synthesis. Commit 8ae5e11 makes
 excess symbol at an odd and an even position, which catches control mutant 101 (the wrong
 flag inverted in one dematcher); it had survived since the synchronizer change.
 
+Commit a71c7ab mends three faults. A loss of lock now flushes the lane's dealer, dematchers,
+sign store and packer, and the start-up deskew holds a start only while its lane is locked,
+so a block cut before the loss is never paired as a superframe start after it; on the earlier
+RTL the `lock_loss` run's 14-block superframes put lane 6's blocks one superframe early.
+FILL_TARGET writes above 128 store 128, the largest target for which the skew limit's
+derivation holds, since larger targets let input within the contract overflow (the
+`overflow` and `apb` runs fail on the earlier RTL). The clk_apb end of the snapshot handshake
+is now reset with rst_dsp_n and rst_otn_n as well and runs an interrupted snapshot again, and
+the clk_dsp and clk_otn ends answer only a request that they have seen low after their own
+reset, so the held counts never change while clk_apb can capture them. The `reset_dsp` and
+`reset_otn` runs sweep a short reset pulse across 40 positions of a snapshot each; the RTL's
+invariant against a second take for one request fails both runs on the earlier RTL with only
+the invariant added, since the counts at the ports look alike either way.
+
 ### Targets
 
 | Target (specification) | Measured | Run |
@@ -84,28 +96,31 @@ flag inverted in one dematcher); it had survived since the synchronizer change.
 | OTUC throughput at line rate, at least 105.26 Gb/s | 106.29 Gb/s | bench `test=workload`, both sign-off runs |
 | Capacity over a full-rate burst, at least 136 Gb/s | 136.05 Gb/s | bench `test=capacity`, top sign-off run |
 | Bench runs pass | 18 of 18 at the top, 8 of 8 at the lane | sign-off runs |
-| Coverage, 90% of lines and branches | top 99.77% and 100%, lane 100% and 100% | sign-off runs |
-| Mutants caught, 26 of 30 and 14 of 20 in control | top 29 of 30 and 19 of 20, lane 28 of 30 and 17 of 20 | sign-off runs |
+| Coverage, 90% of lines and branches | top 99.78% and 100%, lane 100% and 100% | sign-off runs |
+| Mutants caught, 26 of 30 and 14 of 20 in control | top 29 of 30 and 18 of 20, lane 28 of 30 and 17 of 20 (27 of 30 in the first run, before the bench of commit 38939e9) | sign-off runs; lane `--only mutants` |
 | Gate-level runs pass | lane 10 of 10, top 24 of 24 | sign-off runs |
-| Lane setup and hold, every mode and corner | met | lane sign-off run |
-| Top setup and hold, every mode and corner | setup met (+9.1 ps at SS); hold at FF -14.5 ps on scan_in[69] (open) | top sign-off run |
-| Top routing, drc and lvs | 8 shorts and 45 rule markers (open, design review P29 and P32) | top sign-off run |
-| Flat timing across the hierarchy, every mode and corner | setup met (+5.7 ps at SS); hold at FF -14.5 ps (open) | own script |
-| SRAM clock pins lead their launching flops by at least 25 ps at FF and at most 100 ps at SS | FF: at least 27.8 ps on all 32; SS: write clocks 123.4 to 125.8 ps (open) | own script |
-| Scan shift through every chain | lane 24 of 24, top 204 of 204 (99,422 flops) | own script |
-| Clock pins at most 60 ps of slew at TT | lane met; top met (53.4 ps) | sign-off runs |
-| Pins within the Liberty slew limit | lane met; top 4 over at SS, worst 343.7 ps (open) | sign-off runs |
+| Lane setup and hold, every mode and corner | met (+15.0 and +6.2 ps) | lane sign-off run |
+| Top setup and hold, every mode and corner | setup met (+28.2 ps at SS); hold at FF -9.0 ps on scan_in[96] (open) | top sign-off run |
+| Top routing and drc | 6 router shorts and 4 V6 spacing markers at the lanes' east edge (open) | top sign-off run |
+| Top lvs | met | top sign-off run |
+| Flat timing across the hierarchy, every mode and corner | setup met (+52.9 ps at SS); hold at FF -9.0 ps (open) | own script |
+| SRAM clock pins lead their launching flops by at least 25 ps at FF and at most 100 ps at SS | FF: 21.7 ps on one read clock (open); SS: write clocks 104.1 to 109.9 ps (open) | own script |
+| Scan shift through every chain | lane 24 of 24, top 204 of 204 (99,430 flops) | own script |
+| Clock pins at most 60 ps of slew at TT | lane 3 pins over, worst 63.1 ps (open); top met | sign-off runs |
+| Pins within the Liberty slew limit | lane met; top 2 over at SS, worst 332.6 ps (open) | sign-off runs |
 | SRAM power, 1.5 mW each | 4.31 mW each in sign-off's power report | top sign-off run |
-| Lane clock tree, skew 80 ps at SS | insertion 402.3 ps from the lane pin, skew 101.1 ps (open) | own script |
-| clk_dsp at most 595 ps to any lane flop, 80 ps skew in the top, 100 ps across | 632.7 ps, 101.5 ps in a lane, 115.8 ps across (open) | own script |
-| clk_otn at most 350 ps, 80 ps skew | 305.0 ps, 26.2 ps | own script |
-| Hold buffers, under 8% (lane) and 10% (top) of standard-cell area | lane 1.83% with the rx delay lines, top 2.62%, at SS, TT and FF in both modes | own script |
-| SLVT, at most 35% of cells | lane 21.7%, top 15.0%, together 21.3% | own script |
+| Lane clock tree, skew 80 ps at SS | insertion 402.4 ps from the lane pin, skew 95.0 ps (open) | own script |
+| clk_dsp at most 595 ps to any lane flop, 80 ps skew in the top, 100 ps across | 625.4 ps (open), 95.0 ps in a lane (open), 99.3 ps across | own script |
+| clk_otn at most 350 ps, 80 ps skew | 337.4 ps, 37.0 ps | own script |
+| Hold buffers, under 8% (lane) and 10% (top) of standard-cell area | lane 1.80% with the rx delay lines, top 2.64%, at SS, TT and FF in both modes | own script |
+| SLVT, at most 35% of cells | lane 21.4%, top 14.7%, together 21.0% | own script |
 | Lane starting utilization, 58% | 58.8% | own script |
-| Top starting utilization, 52% of its free area | 26.5% (open, design review P1 and P13) | own script |
-| Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,554 um2; 187,658 um2 (open) | sign-off goals |
-| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.14%; top 1.14% (VDD) and 1.78% (VSS) with each SRAM at its Liberty's 4.31 mW; top 1.11% (VDD) and 1.57% (VSS) with the SRAMs at 1.5 mW | sign-off runs; own script |
-| Placed cells, about 223,000 planned (an estimate) | lane 71,916 and top 32,476, 607,804 together | sign-off and own reports |
+| Top starting utilization, 52% of its free area | 26.6%, 30.6% in the floorplan check (open, design review P1 and P13) | own scripts |
+| Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,569 um2; 187,790 um2 (open) | sign-off goals |
+| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.18%; top @TOP_IR@ with each SRAM at its Liberty's 4.31 mW; top 1.11% (VDD) and 1.60% (VSS) with the SRAMs at 1.5 mW | sign-off runs; own script |
+| Placed cells, about 223,000 planned (an estimate) | lane 71,924 and top 32,638, 608,030 together | sign-off and own reports |
+
+All figures are those of the run Release 1.2.
 
 ## Building and testing
 
