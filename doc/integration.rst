@@ -1,21 +1,24 @@
 Bravoite-DDM integration notes
 ==============================
 
-Bravoite-DDM is placed in the receive DSP as one hard block, ddm_top, 297.53 um wide and
+Bravoite-DDM is placed in the receive DSP as one hard block, ddm_top, 297.746 um wide and
 630.72 um tall. It holds eight copies of the hardened lane ddm_lane in a column along its
 west edge and sixteen SRAMs in a column along its east edge, with the top's logic in a
 strip between them. The FEC decoder feeds it from the west, the OTUC framer takes its output
 on the east, and APB and the lock and alarm outputs are on the north edge.
 
 These notes are for the chip team that places and connects the block. The figures come
-from the run Release 1.1 (run record Release 1.1) unless a table names another. The block
-is **not signed off**. The lane passed every item of its sign-off run, and a second run on
-the same build, with the two pending rows that nothing failed under taken off the list,
-ended SIGNOFF PASS. The top ended SIGNOFF FAIL
-on shorts and rule markers at the strip's south-east corner and on the clk_otn spine's
-wires, on a hold miss of 14.5 ps at FF on scan_in[69], and, open, on electrical slew, the
-lane's level and the die area. The items that remain open are listed at
-the end.
+from the run Release 1.2 (run record Release 1.2) unless a table names another. The block
+is **not signed off**. The lane's sign-off run ended SIGNOFF FAIL on its clocks check alone,
+because 3 clock pins are over the 60 ps slew limit at TT (63.1 ps at worst, on
+``sign_data_reg[34]/CLK``). Its setup (+15.0 ps) and hold (+6.2 ps) are met. The top's run
+ended SIGNOFF FAIL on two checks that read stale settings. The crossings check read an old
+list of the scan chain tails, and with this build's tails in the top's sign-off
+configuration it passes. The lvs check passed every item of the layout and failed only on a
+pending row that nothing failed under, which is no longer listed. Still open are routing and
+drc (6 router shorts and 4 via spacing markers at the lanes' east edge), slack (a hold miss
+of 9.0 ps at FF on ``scan_in[96]``), electrical slew on 2 pins, the lane's level and the die
+area. The items that remain open are listed at the end.
 
 Hand-off
 --------
@@ -67,12 +70,12 @@ Signal pins are on M4, M6 and M7 at the edges, and the supply pins are the M9 st
      - Core (um)
      - Layers
    * - ddm_top
-     - 297.53 x 630.72
-     - 2.16 to 295.326 in x, 2.16 to 628.56 in y
+     - 297.746 x 630.72
+     - 2.16 to 295.542 in x, 2.16 to 628.56 in y
      - signals M1 to M7, power on M8 and M9
    * - ddm_lane
-     - 260.064 x 67.5
-     - 1.08 to 258.984 in x, 0.27 to 67.23 in y
+     - 260.28 x 67.5
+     - 1.08 to 259.2 in x, 0.27 to 67.23 in y
      - signals M1 to M6, power pins on M6
 
 Inside the top the lanes stand at a pitch of 78 um, lane 0 at the bottom, all in the same
@@ -90,13 +93,13 @@ their pins facing the strip.
      - x (um)
      - y (um)
    * - Lane n (u_lane0 to u_lane7)
-     - 4.32 to 264.384
+     - 4.32 to 264.6
      - 4.32 + 78 n to 71.82 + 78 n
    * - Top strip (rows)
-     - 265.464 to 285.336
+     - 265.68 to 285.552
      - 4.32 to 626.4
    * - Lane n's SRAMs (g_buffer[n] even and odd)
-     - 286.966 to 295.326
+     - 287.182 to 295.542
      - even from 4.32 + 78 n, odd from 37.92 + 78 n, each 33.6 um tall
 
 Top pins
@@ -134,19 +137,19 @@ bits. The pins reach 0.192 um into the block.
        ``apb_pslverr``, ``sts_lock[7:0]``, ``sts_alarm``
      - north
      - M7
-     - x 283.73 (``clk_apb``) to 295.50 (``sts_alarm``)
+     - x 283.98 (``clk_apb``) to 295.76 (``sts_alarm``)
    * - ``scan_out[203:0]``
      - north
      - M7
-     - x 257.62 to 283.79, west of the APB pins
+     - x 257.87 to 283.92, west of the APB pins
    * - ``clk_test``, ``test_mode``, ``scan_en``, ``rst_dsp_n``, ``rst_otn_n``
      - south
      - M7
-     - x 294.86 (``clk_test``) to 295.50 (``rst_otn_n``)
+     - x 295.12 (``clk_test``) to 295.76 (``rst_otn_n``)
    * - ``scan_in[203:0]``
      - south
      - M7
-     - x 268.75 to 294.93, west of the test controls
+     - x 269.01 to 295.06, west of the test controls
    * - ``VDD``, ``VSS``
      - face
      - M9
@@ -154,9 +157,9 @@ bits. The pins reach 0.192 um into the block.
 
 The APB group runs ``clk_apb``, ``rst_apb_n``, ``apb_psel``, ``apb_penable``,
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
-``apb_pready``, ``apb_pslverr``, ``sts_lock[7:0]`` and ``sts_alarm`` from west to east. Where
-two groups meet, the last pin of one can fall between pins of the other (``scan_in[203]``
-lies just east of ``clk_test``, ``scan_out[203]`` just east of ``clk_apb``).
+``apb_pready``, ``apb_pslverr``, ``sts_lock[7:0]`` and ``sts_alarm`` from west to east. The
+last pin of each scan group stands half a pitch from its neighbours (``scan_out[203]`` just
+west of ``clk_apb``, ``scan_in[203]`` just west of ``clk_test``).
 
 Within each lane's rx pins, the two label bits of one amplitude and its sign stand together,
 from amplitude 0 at the bottom, with ``rx_valid`` between amplitudes 3 and 4. Each rx pin
@@ -213,12 +216,12 @@ in the Liberty views as the clock-tree path of each clock pin and inside the por
 the chip must not move a pin's arrival earlier to make up for it.
 
 With these budgets, flat timing with the lanes' netlists and SPEF meets setup at SS, TT and
-FF in both modes, the rx inputs included, with +5.7 ps at SS on
-``u_lane7/u_pack.write_ptr_reg[7]``, and hold at SS and TT (+30.3 and +15.6 ps). At FF hold
-misses by 14.5 ps on ``scan_in[69]`` (4 endpoints), on the scan inputs routed through the
-strip's crowded south-east corner (run record Release 1.1). Sign-off times the top on the
-lane's Liberty views rather than flat, and reads +9.1 ps of setup at SS and the same hold
-miss at FF.
+FF in both modes, the rx inputs included, with +52.9 ps at SS on
+``u_status_cdc.lock_lost_count_reg[8]``, and hold at SS and TT (+31.0 and +16.5 ps). At FF
+hold misses by 9.0 ps on ``scan_in[96]`` (4 endpoints). Hold on these scan input paths was
+repaired on the global route's estimates, and their routed wires come out faster (run record
+Release 1.2). Sign-off times the top on the lane's Liberty views rather than flat, and reads
++28.2 ps of setup at SS and the same hold miss at FF.
 
 .. list-table::
    :header-rows: 1
@@ -266,69 +269,71 @@ own pin.
      - TT (ps)
      - FF (ps)
    * - clk_dsp, top
-     - 1,572 in the top
-     - 252.3 to 595.1 (342.7)
-     - 199.2 to 471.3 (272.1)
-     - 170.8 to 403.3 (232.5)
+     - 1,575 in the top
+     - 260.6 to 621.0 (360.4)
+     - 207.0 to 492.8 (285.8)
+     - 178.3 to 422.6 (244.3)
    * - clk_dsp, lane from its pin
      - 11,880 in each lane
-     - 316.2 to 422.4 (106.2)
-     - 239.8 to 330.0 (90.2)
-     - 198.7 to 280.3 (81.6)
+     - 322.8 to 422.5 (99.7)
+     - 246.2 to 329.8 (83.6)
+     - 205.2 to 281.6 (76.4)
    * - clk_otn
-     - 2,312
-     - 221.8 to 320.2 (98.4)
-     - 177.6 to 248.3 (70.6)
-     - 154.7 to 215.0 (60.3)
+     - 2,315
+     - 258.3 to 354.3 (96.1)
+     - 206.6 to 286.3 (79.7)
+     - 179.4 to 251.6 (72.3)
    * - clk_apb
-     - 708
-     - 177.1 to 198.9 (21.8)
-     - 129.3 to 151.2 (21.9)
-     - 104.0 to 126.7 (22.7)
+     - 710
+     - 172.5 to 189.2 (16.7)
+     - 125.0 to 140.8 (15.8)
+     - 99.3 to 114.8 (15.5)
    * - clk_test, scan entry
      - 204
-     - 442.6 to 564.6 (122.0)
-     - 344.5 to 449.6 (105.1)
-     - 292.5 to 389.2 (96.7)
+     - 475.9 to 678.9 (203.0)
+     - 372.5 to 549.0 (176.4)
+     - 317.4 to 479.6 (162.3)
 
 The project's clock-tree script measures the trees without derates at SS, where the targets
 apply, flat with the lanes' netlists. The table below compares its figures with the targets
-of the Bravoite-DDM specification, Clock trees. clk_dsp's insertion and both its skews are
-missed, all from the lane's tree, whose latest flop ``u_sign_store.g_entry[13].entry_reg[8]``
-comes late on the routed clock nets of the lane's sign store.
+of the Bravoite-DDM specification, Clock trees. clk_dsp's insertion and its skew within a
+lane are missed, both from the lane's tree, whose latest flop
+``u_sign_store.g_entry[1].entry_reg[55]`` comes late on the routed clock nets of the lane's
+sign store. The skew across the lanes and the top is met.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Measure at SS, without derates
-     - Release 1.1
+     - Release 1.2
      - Target
    * - clk_dsp insertion to the latest lane flop
-     - 632.7 ps (missed)
+     - 625.4 ps (missed)
      - at most 595 ps
    * - clk_dsp skew within a lane
-     - 101.5 ps (missed)
+     - 95.0 ps (missed)
      - 80 ps
    * - clk_dsp skew across the lanes and the top
-     - 115.8 ps (missed)
+     - 99.3 ps
      - 100 ps
    * - clk_otn insertion
-     - 305.0 ps
+     - 337.4 ps
      - at most 350 ps
    * - clk_otn skew
-     - 26.2 ps
+     - 37.0 ps
      - 80 ps
    * - clk_apb skew
-     - 20.7 ps
+     - 15.9 ps
      - 80 ps
 
-On its own the lane's tree reaches its latest flop 402.3 ps after the lane's pin, with
-101.1 ps of skew. The 32 SRAM clock pins are scheduled outside the register skew, and flat
-timing judges each against the flops that launch into it. At FF every pin leads them by at
-least 27.8 ps, where 25 ps is wanted. At SS the 16 write clocks lead by 123.4 to 125.8 ps,
-more than the 100 ps allowed, since the top's write chains were sized for an earlier
-latency of the lane's write-port registers.
+On its own the lane's tree reaches its latest flop 402.4 ps after the lane's pin, with
+95.0 ps of skew. The 32 SRAM clock pins are scheduled outside the register skew, and flat
+timing judges each against the flops that launch into it. At FF the read clock of the odd
+SRAM of ``g_buffer[7]`` leads its launching register ``g_buffer[7].raddr_odd_reg[1]`` by
+21.7 ps, where 25 ps is wanted. At SS the 16 write clocks lead by 104.1 to 109.9 ps, more
+than the 100 ps allowed, since the top's write chains were sized for an earlier latency of
+the lane's write-port registers (Bravoite-DDM design review, P33).
 
 clk_test
 ~~~~~~~~
@@ -421,26 +426,31 @@ with 5 ns of setup and no hold margin asked of the tester.
      - 495
      - 496
      - inverted
-   * - 192 to 195
+   * - 192
      - top, clk_dsp tree
      - 371
      - 372
      - inverted
-   * - 196, 197, 199 and 200
+   * - 193 to 195
+     - top, clk_dsp tree
+     - 372
+     - 373
+     - true
+   * - 196
      - top, clk_otn tree
      - 369
      - 370
      - inverted
-   * - 198 and 201
+   * - 197 to 201
      - top, clk_otn tree
      - 370
      - 371
      - true
    * - 202 and 203
      - top, clk_apb tree
-     - 341
      - 342
-     - inverted
+     - 343
+     - true
 
 Each ``scan_in`` pin feeds a scan entry flop on the early clk_test branch in the south band,
 followed by a lockup latch that is open while clk_test is low. The entry flop adds one cycle
@@ -450,13 +460,13 @@ lane's ``clk_dsp`` pin, and leaves on the lane's ``scan_out[i]`` pin, from where
 the north band drives the block's ``scan_out`` pin. The flops are SDFH cells, whose output
 inverts, so a chain of an odd number of flops gives the complement of what went in. The
 project's scan shift script shifts a pattern through all 204 chains of the final netlists
-(99,422 flops), drives ``scan_in`` on the falling edge of clk_test and reads ``scan_out``
-there too. It checks the function of the chains only, without delays. In the run Release 1.1
+(99,430 flops), drives ``scan_in`` on the falling edge of clk_test and reads ``scan_out``
+there too. It checks the function of the chains only, without delays. In the run Release 1.2
 it passed all 204 chains of the block and, on the lane alone, all 24 of the lane's chains.
 
 Flat timing with the lanes' netlists and SPEF meets shift setup at SS, TT and FF with at
-least 3,043 ps of slack, and shift hold at SS and TT (+30.3 and +15.6 ps). At FF shift hold
-misses by 14.5 ps on ``scan_in[69]``, as in functional mode (run record Release 1.1). The
+least 3,074 ps of slack, and shift hold at SS and TT (+31.0 and +16.5 ps). At FF shift hold
+misses by 9.0 ps on ``scan_in[96]``, as in functional mode (run record Release 1.2). The
 ``scan_in`` budget counts its 5 ns from the scan entry flops' mean clk_test arrival, while
 the functional SDC times ``scan_in`` against clk_test at the pin, so that the hold repair
 puts the entry flops' delay on ``scan_in``; its maximum input delay of 5,600 ps adds that
@@ -494,23 +504,23 @@ taken at.
    * - ddm_lane
      - sign-off's ir check
      - none in the lane
-     - 0.14%
+     - 0.18% on VSS
      - 0.5%
      - met
    * - ddm_top
      - own check ``make ir-drop-top``
      - 1.5 mW
-     - 1.11% on VDD at u_lane7, 1.57% on VSS at u_lane0
+     - 1.11% on VDD at u_lane7, 1.60% on VSS at u_lane0
      - 2.5%
      - met
    * - ddm_top
      - sign-off's ir check
      - 4.31 mW
-     - 1.14% on VDD at u_lane7, 1.78% on VSS at the even SRAM of g_buffer[0]
+     - 1.13% on VDD at u_lane7, 1.76% on VSS at the even SRAM of g_buffer[0]
      - 2.5%
      - met
 
-Both checks of the top ran on the final top of the run Release 1.1. The own check takes each
+Both checks of the top ran on the final top of the run Release 1.2. The own check takes each
 lane at the specification's 29.7 mW and the top's cells at sign-off's power of each
 instance, and its worst points on both rails are at the lanes' supply pins. With the SRAMs
 at their Liberty power, sign-off's check finds its worst VSS point at an SRAM instead.
@@ -522,13 +532,13 @@ at their Liberty power, sign-off's check finds its worst VSS point at an SRAM in
    * - Power on the workload, TT
      - Value
    * - One lane
-     - 30.56 mW
+     - 30.20 mW
    * - Eight lanes
-     - 244.5 mW
+     - 241.6 mW
    * - SRAMs and the top's cells
-     - 80.3 mW, of which the 16 SRAMs take 68.9 mW at their Liberty power, an estimate
+     - 80.4 mW, of which the 16 SRAMs take 68.9 mW at their Liberty power, an estimate
    * - Whole block
-     - 324.8 mW
+     - 322.0 mW
 
 The workload is the testbench's sustained run at line rate, which also measures the OTUC
 throughput. The lane's figure comes from the lane's sign-off run. The top's sign-off run
@@ -542,9 +552,9 @@ with the level's standard-cell area. It runs at each corner in each mode on the 
 and SPEF. The netlist is the same for all of them, so count and area do not change, and the
 table also gives the worst hold slack of each run. Both levels are well within their limits
 of 8% in a lane and 10% at the top (Bravoite-DDM specification, Budgets). Hold misses at FF
-at the top by 14.5 ps on ``scan_in[69]``, and the script reads the lane's shift hold at FF
-0.2 ps short, where sign-off's slack check of the lane passes every hold item (run record
-Release 1.1).
+at the top by 9.0 ps on ``scan_in[96]``. The script also reads the lane's shift hold at FF
+6.0 ps short, where sign-off's slack check of the lane passes every hold item, and the
+difference has not been traced (run record Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -560,92 +570,92 @@ Release 1.1).
    * - ddm_lane
      - SS
      - func
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - +34.7
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - +27.2
    * - ddm_lane
      - SS
      - shift
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - +21.2
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - +13.8
    * - ddm_lane
      - TT
      - func
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - +18.6
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - +21.0
    * - ddm_lane
      - TT
      - shift
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - +12.5
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - +3.9
    * - ddm_lane
      - FF
      - func
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - +4.6
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - +6.2
    * - ddm_lane
      - FF
      - shift
-     - 2,044
-     - 202.52 of 11,084.3
-     - 1.83%
-     - -0.2
+     - 2,007
+     - 199.35 of 11,066.5
+     - 1.80%
+     - -6.0
    * - ddm_top
      - SS
      - func
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - +30.3
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - +31.0
    * - ddm_top
      - SS
      - shift
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - +30.3
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - +31.0
    * - ddm_top
      - TT
      - func
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - +15.6
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - +16.5
    * - ddm_top
      - TT
      - shift
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - +15.6
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - +16.5
    * - ddm_top
      - FF
      - func
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - -14.5
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - -9.0
    * - ddm_top
      - FF
      - shift
-     - 1,315
-     - 123.16 of 4,705.8
-     - 2.62%
-     - -14.5
+     - 1,332
+     - 124.45 of 4,721.3
+     - 2.64%
+     - -9.0
 
 The lane's count includes the delay lines of the rx inputs, since the hold-buffer budget
-includes them (Bravoite-DDM specification, Budgets). Of the lane's cells, 178 BUFx2 and
-1,088 HB4xp67 come from the hold repair, as the lane's final stage report counts them. The
-top's buffers are 247 BUFx2 and 939 HB4xp67 cells.
+includes them (Bravoite-DDM specification, Budgets). Of the lane's cells, 188 BUFx2 and
+1,098 HB4xp67 come from the hold repair, as the lane's final stage report counts them. The
+top's buffers are 394 BUFx2 and 938 HB4xp67 cells.
 
 Estimates and open items
 ------------------------
@@ -672,7 +682,7 @@ Some of what the views hold rests on models or estimates rather than on sign-off
   the GDS's metal to the cells' pins instead.
 
 Each item below is open in the sign-off pending list and keeps the block from signing
-off. The figures are those of the run Release 1.1.
+off. The figures are those of the run Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -680,32 +690,40 @@ off. The figures are those of the run Release 1.1.
 
    * - Item
      - Figure
+   * - ddm_lane:clocks
+     - 3 of 11,880 clock pins over the 60 ps slew limit at TT in both modes, the worst
+       ``sign_data_reg[34]/CLK`` at 63.1 ps. They hang on one leaf net of the dealer's tree,
+       whose BUFx12 at (161, 14) um drives 11 sign registers spread from (147, 44) to
+       (184, 13) um.
    * - clock_skew_insertion
-     - clk_dsp reaches the latest lane flop 632.7 ps after the top's pin at SS (at most 595),
-       with 101.5 ps of skew in a lane and 115.8 ps across lanes and top (at most 80 and 100);
-       the lane's global route takes the sign store's clock nets round its congested centre.
-       clk_otn (305.0 ps) and clk_apb are met.
+     - clk_dsp reaches the latest lane flop 625.4 ps after the top's pin at SS (at most 595),
+       with 95.0 ps of skew in a lane (at most 80). The lane's global route takes the sign
+       store's gated clock nets round its congested centre (Bravoite-DDM design review, P31).
+       The skew across lanes and top (99.3 ps), clk_otn (337.4 ps) and clk_apb are met.
    * - flat_timing
-     - setup is met at SS, TT and FF in both modes; hold at FF misses by 14.5 ps on
-       ``scan_in[69]``; every SRAM clock pin leads by at least 27.8 ps at FF, but the write
-       clocks by 123.4 to 125.8 ps at SS, where at most 100 ps is allowed
+     - setup is met at SS, TT and FF in both modes, and hold at FF misses by 9.0 ps on
+       ``scan_in[96]``, as at sign-off. The odd read clock of ``g_buffer[7]`` leads by 21.7 ps
+       at FF (at least 25), and the write clocks by 104.1 to 109.9 ps at SS (at most 100).
    * - top_utilization
-     - 26.5% of the strip with netlist cells at the start and 32.1% with the flow's cells,
+     - 26.6% of the strip with netlist cells at the start and 32.2% with the flow's cells,
        against 52%, since the flow keeps the 19.9 um strip. A strip at 52% has routed globally
        only with a reduced routing reserve and not yet in detail (Bravoite-DDM design review,
        P1 and P13).
-   * - ddm_top:routing, ddm_top:drc, ddm_top:lvs
-     - 8 shorts and 4 rule markers at the strip's south-east corner, where the scan inputs'
-       hold cells crowd under the south pins, and 41 rule markers on the double-width wires of
-       the clk_otn spine (Bravoite-DDM design review, P29 and P32)
+   * - ddm_top:routing, ddm_top:drc
+     - the detailed route stopped after 11 iterations with 6 shorts on M6 and 6 cut-spacing
+       markers on V6, all at x 264.44 to 264.56 um inside the east edge of lanes 0, 1, 3, 4
+       and 6, where strip nets drop from M7 into the M6 obstruction of the lane's abstract. The
+       deck finds 4 V6 spacing markers (V6.S.1-2-3) on the same vias. Sign-off's rules tile
+       17-1 was stopped for lack of memory, so the routing check could not judge its rules.
    * - ddm_top:slack
-     - hold at FF 14.5 ps short on ``scan_in[69]`` to ``u_scan_io/retimed_reg[69]/D``, 4
+     - hold at FF 9.0 ps short on ``scan_in[96]`` to ``u_scan_io/retimed_reg[96]/D``, 4
        endpoints in both modes
    * - ddm_top:electrical
-     - 4 pins over the slew limit at SS in both modes, the worst ``_30517_/A1`` at 343.7 ps (at
-       most 320), on the output select's chain after lane 3's link
+     - 2 pins over the slew limit at SS in both modes, ``_30862_/A1`` at 332.6 ps and
+       ``u_reasm.g_lane[3].u_link/_019_/Y`` at 320.5 ps (at most 320), on the output select's
+       chain after lane 3's link
    * - ddm_top:levels
-     - the top's run read the lane's run that ended FAIL on its two stale pending rows
+     - the lane's sign-off run ends SIGNOFF FAIL on its clocks check (row ddm_lane:clocks)
    * - ddm_top:goals
-     - die area 187,658 um2 (297.53 x 630.72 um) against at most 183,000 um2, with the 19.9 um
-       strip
+     - die area 187,794 um2 (297.746 x 630.72 um) against at most 183,000 um2, with the
+       19.9 um strip
