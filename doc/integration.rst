@@ -9,15 +9,12 @@ on the east, and APB and the lock and alarm outputs are on the north edge.
 
 These notes are for the chip team that places and connects the block. The figures come
 from the run Release 1.2 (run record Release 1.2) unless a table names another. The block
-is **not signed off**. The lane's sign-off run ended SIGNOFF FAIL on its clocks check alone,
+is **not signed off**. The lane's sign-off ends SIGNOFF OPEN on its clocks check alone,
 because 3 clock pins are over the 60 ps slew limit at TT (63.1 ps at worst, on
-``sign_data_reg[34]/CLK``). Its setup (+15.0 ps) and hold (+6.2 ps) are met. The top's run
-ended SIGNOFF FAIL on two checks that read stale settings. The crossings check read an old
-list of the scan chain tails, and with this build's tails in the top's sign-off
-configuration it passes. The lvs check passed every item of the layout and failed only on a
-pending row that nothing failed under, which is no longer listed. Still open are routing and
-drc (6 router shorts and 4 via spacing markers at the lanes' east edge), slack (a hold miss
-of 9.0 ps at FF on ``scan_in[96]``), electrical slew on 2 pins, the lane's level and the die
+``sign_data_reg[34]/CLK``). Its setup (+15.0 ps) and hold (+6.2 ps) are met. The top's
+sign-off ends SIGNOFF OPEN, with crossings and lvs passing. Open are routing and drc (6
+router shorts and 4 via spacing markers at the lanes' east edge), slack (a hold miss of
+9.0 ps at FF on ``scan_in[96]``), electrical slew on 2 pins, the lane's level and the die
 area. The items that remain open are listed at the end.
 
 Hand-off
@@ -713,8 +710,8 @@ off. The figures are those of the run Release 1.2.
      - the detailed route stopped after 11 iterations with 6 shorts on M6 and 6 cut-spacing
        markers on V6, all at x 264.44 to 264.56 um inside the east edge of lanes 0, 1, 3, 4
        and 6, where strip nets drop from M7 into the M6 obstruction of the lane's abstract. The
-       deck finds 4 V6 spacing markers (V6.S.1-2-3) on the same vias. Sign-off's rules tile
-       17-1 was stopped for lack of memory, so the routing check could not judge its rules.
+       deck finds 4 V6 spacing markers (V6.S.1-2-3) on the same vias, and sign-off's routing
+       check the router's 12 markers.
    * - ddm_top:slack
      - hold at FF 9.0 ps short on ``scan_in[96]`` to ``u_scan_io/retimed_reg[96]/D``, 4
        endpoints in both modes

@@ -9,9 +9,9 @@ spread at the top's tree stage, P32). The run started at 02:22:01 UTC on the 15-
 machine. At 03:54, while both levels were still in their detailed routes, the run's checkout
 moved on to commit 0db0cfd, which adds the testbench's new checks, the documents and the top's
 floorplan check and changes no input of any stage, so the sign-off runs and the own scripts
-read that commit. Both sign-off runs were then repeated on the same build, the lane's at commit 68a4b64 and the top's at commit 75d9f61,
-with the pending list of this run's results and the crossings list of this build's chain tails
-(below). The design is not signed off.
+read that commit. Both sign-off runs were then repeated on the same build, the lane's at
+commit 68a4b64 and the top's at commit 75d9f61, with the pending list of this run's results
+and the crossings list of this build's chain tails (below). The design is not signed off.
 
 Schedule and stage times
 ------------------------
@@ -114,7 +114,7 @@ The top's first sign-off run ended SIGNOFF FAIL:
                4 of 11,146 endpoints, in both modes
    electrical  open, 11 of 13: 2 pins over at SS, _30862_/A1 332.6 ps
    levels      open: the lane's report says FAIL
-   goals       open: die area 187,790 um2 (at most 183,000)
+   goals       open: die area 1.8779e+05 um2 (at most 1.83e+05)
    clocks 16 of 16   gatesim 24 of 24   bench 18 of 18   coverage 99.78% and 100%
    mutants 29 of 30, 18 of 20 in control   ir, power, grid, macros, parasitics: pass
 
@@ -154,7 +154,24 @@ kernel for lack of memory 25 minutes in, beside this run's top sign-off. It is n
 flow. In the same minutes the kernel stopped the sign-off routing tile 17-1 of the first top
 run (exit -9), so that run's routing check could not judge its rules.
 
-@TOP_SECOND@
+Top sign-off again
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ddm_top.toml -j 9`` on the same build at commit 75d9f61, with the
+crossings list of this build's chain tails and the pending list of this run, took 3,432 s,
+with nothing but the continuous-integration run beside it, and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ddm_top (not signed off): 24 passed; open: routing, drc, slack, electrical,
+   levels, goals; not applicable: frozen, antenna, rebuilt, faults
+   crossings   11 of 11     lvs 7 of 7     record 18 of 18
+   routing     open, 5 of 7: Lef58CutSpacingTable/V6 6 and Short/M6 6, the router's markers
+               at x 264.496 um (every rules tile judged)
+   ir          1.13% on VDD and 1.76% on VSS, each SRAM at its Liberty's 4.31 mW
+
+Every open item is a row of the pending list. The record check compared the run's 18 figures
+with those that the first run wrote, and passed.
 
 Own scripts
 -----------
@@ -251,8 +268,9 @@ Clock arrivals, late with the 5% derate, from the flow's reports:
 
 As in Release 1.1, the lane's skew comes from the global route of the sign store's gated
 clock nets round the lane's congested centre (design review P31). Without the spine's
-double width, clk_otn's latest register comes 354.3 ps after the pin derated at SS (323.4 in
-Release 1.1 with it), and the own script reads 337.4 ps against 350.
+double width, clk_otn's latest register comes 354.3 ps after the pin derated at SS on the final
+stage (323.4 at Release 1.1's global route with it), and the own script reads 337.4 ps,
+without derates, against 350.
 
 Pictures
 --------
@@ -268,7 +286,7 @@ What failed or went unchecked
   signed off on this build, where Release 1.1's lane was.
 * The top fails routing on the 6 shorts at the lanes' east edge and slack on 4 scan inputs
   at FF (9.0 ps); 2 pins stay over the slew limit at SS; its levels check reads a lane that
-  fails, and its die area is 187,658 um2 against 183,000.
+  fails, and its die area is 187,794 um2 (297.746 x 630.72 um) against 183,000.
 * The own scripts miss the lane's skew, clk_dsp's insertion, flat hold at FF, both SRAM clock
   leads and the strip's utilization.
 * The engineering change for the hold misses and the shorts was tried and stopped (above);

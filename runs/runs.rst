@@ -347,7 +347,7 @@ and DRC stay empty until a run reaches the clock tree and routing.
    * - Release 1.2, from an empty build, top
      - a71c7ab
      - sign-off run: SIGNOFF FAIL (crossings, lvs; open routing, drc, slack, electrical,
-       levels, goals); again with this run's pending list and chain tails: @TOP2@
+       levels, goals); again with this run's pending list and chain tails: SIGNOFF OPEN (routing, drc, slack, electrical, levels, goals)
      - +28.2 (sign-off)
      - 0
      - -9.0 ps at FF on scan_in[96]

@@ -28,18 +28,24 @@ The lane meets every item of its sign-off but one: setup and hold at SS, TT and 
 modes (+15.0 and +6.2 ps), electrical slew, routing, lvs, drc, parasitics, gatesim, bench,
 coverage, mutants and ir pass, and 3 of its 11,880 clock pins have 63.1 ps of slew at TT,
 against 60. They hang on one leaf net of the dealer's tree whose registers the placement
-spread over 37 by 31 um (design review P34). Its second sign-off run, with that row in the pending list, ended SIGNOFF OPEN (27 checks passed, the record check among them; open: clocks). Of the own targets the
-lane misses its skew: 95.0 ps at SS, against 80 (design review P31).
+spread over 37 by 31 um (design review P34). Its second sign-off run, with that row in the
+pending list, ended SIGNOFF OPEN (27 checks passed, the record check among them; open:
+clocks). Of the own targets the lane misses its skew: 95.0 ps at SS, against 80 (design
+review P31).
 
-The top ends **SIGNOFF FAIL**. @TOP_VERDICT@ Setup is met at every corner in both modes
-(+28.2 ps at SS), and clocks, crossings, lvs, gatesim (24 of 24), bench (18 of 18), coverage,
-mutants, power and ir pass (@TOP_IR@). The clk_otn spine's double-width markers and the shorts
-at the strip's south-east corner of Release 1.1 are gone. Open are 6 router shorts and 4 V6
-spacing markers at x 264.5 um, where strip nets' vias from M7 to M6 reach into the lanes'
-M6 obstruction at their east edge (P35); hold at FF 9.0 ps short on scan_in[96] (4 endpoints), on
-paths that the global route met and whose routed wires are faster (P36); 2 pins over the slew
-limit at SS (worst 332.6 ps); the levels check, which reads the lane's failing run; and the
-die area (187,790 um2 against 183,000).
+The top's first sign-off run ended SIGNOFF FAIL on two stale settings, the crossings list's
+chain tails from Release 1.0 and the pending row of the lvs check that now passes; with both
+mended, its second run on the same build ended **SIGNOFF OPEN** (24 checks passed, the
+record check among them; open: routing, drc, slack, electrical, levels and goals). Setup is
+met at every corner in both modes (+28.2 ps at SS), and clocks, crossings, lvs, gatesim (24
+of 24), bench (18 of 18), coverage, mutants, power and ir pass (1.13% on VDD and 1.76% on
+VSS with each SRAM at its Liberty's 4.31 mW). The clk_otn spine's double-width markers and
+the shorts at the strip's south-east corner of Release 1.1 are gone. Open are 6 router
+shorts and 4 V6 spacing markers at x 264.5 um, where strip nets' vias from M7 to M6 reach
+into the lanes' M6 obstruction at their east edge (P35); hold at FF 9.0 ps short on
+scan_in[96] (4 endpoints), on paths that the global route met and whose routed wires are
+faster (P36); 2 pins over the slew limit at SS (worst 332.6 ps); the levels check, which
+reads the lane's open run; and the die area (187,794 um2 against 183,000).
 
 The project's own scripts pass the scan shift through all 24 lane chains and 204 top chains,
 the scan structure, flat setup at every corner in both modes, clk_dsp's skew across lanes
@@ -87,7 +93,10 @@ the clk_dsp and clk_otn ends answer only a request that they have seen low after
 reset, so the held counts never change while clk_apb can capture them. The `reset_dsp` and
 `reset_otn` runs sweep a short reset pulse across 40 positions of a snapshot each; the RTL's
 invariant against a second take for one request fails both runs on the earlier RTL with only
-the invariant added, since the counts at the ports look alike either way.
+the invariant added, since the counts at the ports look alike either way. The top's mutant draw
+leaves survivor 104, the clk_otn end's settle bit inverted, for the same reason: it brings
+back the second take, which the ports do not show and the invariant, absent under mutants,
+would. It stays a listed miss of the bench (runs/function.rst).
 
 ### Targets
 
@@ -116,8 +125,8 @@ the invariant added, since the counts at the ports look alike either way.
 | SLVT, at most 35% of cells | lane 21.4%, top 14.7%, together 21.0% | own script |
 | Lane starting utilization, 58% | 58.8% | own script |
 | Top starting utilization, 52% of its free area | 26.6%, 30.6% in the floorplan check (open, design review P1 and P13) | own scripts |
-| Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,569 um2; 187,790 um2 (open) | sign-off goals |
-| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.18%; top @TOP_IR@ with each SRAM at its Liberty's 4.31 mW; top 1.11% (VDD) and 1.60% (VSS) with the SRAMs at 1.5 mW | sign-off runs; own script |
+| Die area, at most 17,620 um2 (lane) and 183,000 um2 (top) | 17,569 um2; 187,794 um2 (open) | sign-off goals |
+| IR drop, 0.5% in a lane and 2.5% at the top | lane 0.18%; top 1.13% (VDD) and 1.76% (VSS) with each SRAM at its Liberty's 4.31 mW; top 1.11% (VDD) and 1.60% (VSS) with the SRAMs at 1.5 mW | sign-off runs; own script |
 | Placed cells, about 223,000 planned (an estimate) | lane 71,924 and top 32,638, 608,030 together | sign-off and own reports |
 
 All figures are those of the run Release 1.2.
